@@ -78,7 +78,7 @@ entry that says "not run yet" has no covering run so far.
 23   One upset turns a poisoned word into      medium    Unused odd-weight syndrome as the   SEC-DED unit test, all 80 flips of a
      clean data when the mark inverts two                poison mark                         poisoned word: 53,152 passed, 0 failed
      check bits
-24   At 32 write trackers and a B latency of   medium    None yet, kept open. Write-staging  Testbench run write_b63: figure
-     63 cycles a line takes about 2.47 cycles            entries would close it              write_cycles_per_line_b63 = 2.610, open
-     against 2.0                                         (specification section 8.2)
+24   At 32 write trackers and a B latency of   medium    None yet, kept open. It needs more  Testbench run write_b63: figure
+     63 cycles a line takes about 2.47 cycles            DBIDs than trackers, an interface   write_cycles_per_line_b63 = 2.610, open
+     against 2.0                                         change (specification section 8.2)
 ===  ========================================  ========  ==================================  ============================================

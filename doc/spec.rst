@@ -367,11 +367,26 @@ about 2.54 ``mesh_clk`` cycles per line, against the 2.0 required. This gap
 stays open. The testbench run at a B latency of 63 cycles prints its measured
 figure as ``write_cycles_per_line_b63`` (2.610).
 
-The structure that would close it is a set of write-staging entries. An entry
-would take over a write after its last W beat, holding its line address for
-the match, its response header and its waiters, until the B returns. The
-tracker and its two write buffer rows would then be freed early, so the
-tracker hold would no longer contain the B latency.
+Write-staging entries alone would not close it. Such an entry would take
+over a write after its last W beat and hold its line address for the match,
+its Comp header and its waiters until the B returns, so that the tracker
+and its write buffer rows are freed early. The DBID, however, is the
+tracker number, and a DBID is never granted again while the write that
+holds it still owes its Comp (interface specification, section 7.2). A DBID
+is therefore busy from its DBIDResp to its Comp whatever holds the write.
+At a B latency of 63 cycles the testbench measures that span as 81.3 ns
+(3.4 ns to the data, 10.1 ns to the AW, 59.1 ns to the B and 8.7 ns to the
+Comp). The 32 DBIDs give 2.0 cycles per line only if it is at most 64 ns,
+which leaves 1.5 ns around the fixed B latency for two crossings and the
+response slot.
+
+The rate can be closed only with more DBIDs than trackers. With a 6-bit
+DBID of {generation, tracker} and AWID equal to it, a tracker could take a
+new write while its previous write waits for B in a staging entry. About 32
+staging entries would be needed (0.5 lines/ns over 54 ns of B wait and
+8.7 ns to the Comp), with a second set of 42-bit line addresses in the
+one-cycle match. This changes the interface (DBID, AWID and BID bit 5) and
+is not built.
 
 8.3 Credits
 -----------
