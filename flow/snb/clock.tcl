@@ -3,7 +3,14 @@
 # Clock trees, SRAM clock groups and post-tree repair
 # ============================================================================
 
-set corners {SS FF}
+# Shift hold is repaired with FF alone. With SS loaded as well, the shift
+# session ended at +4.0 ps while FF timed alone read -85.8 ps (runs/r10).
+# Shift setup has 10 ns and needs no SS repair.
+if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
+  set corners {FF}
+} else {
+  set corners {SS FF}
+}
 source flow/snb/setup.tcl
 source flow/lib/floorplan.tcl
 
@@ -127,6 +134,19 @@ if {$mode eq "high"} {
     [move_cells u_mesh_test_mux. $mesh_x $mesh_root_y] \
     [move_cells u_mem_clk_mux.   $mem_root_x $pll_y] \
     [move_cells u_mem_test_mux.  $mem_root_x $pll_y]]
+
+  # The RTL draws the clock path cells in RVT, and the three on the mem_clk
+  # path took 110 ps of its insertion (runs/r10). Their SLVT twins have the
+  # same footprint and function.
+  foreach name {u_mesh_test_mux.u_mux u_mem_test_mux.u_mux
+                u_mem_clk_mux.u_gate_a u_mem_clk_mux.u_gate_b u_mem_clk_mux.u_merge} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "roots: no clock path cell $name"
+    }
+    set master [string map {_75t_R _75t_SL} [[$inst getMaster] getName]]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
 
   detailed_placement
   foreach inst $roots {

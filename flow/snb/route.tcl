@@ -115,9 +115,11 @@ if {$stage eq "detail"} {
   puts "FIGURE unrouted_nets $open_nets"
 
   puts "FIGURE detail_route_seconds [expr {[clock seconds] - $stage_start}]"
-  if {$markers > 0 || $open_nets > 0} {
+  # Router markers are left to the sign-off DRC and listed there, so the
+  # database goes on to fill and GDS. Nets without wire stop the flow.
+  if {$open_nets > 0} {
     write_db $build_dir/route_failed.odb
-    error "route: $markers router violations and $open_nets unrouted nets"
+    error "route: $open_nets unrouted nets"
   }
   write_db $build_dir/route.odb
 }
