@@ -13,7 +13,7 @@ export BUILD_DIR := $(BUILD)
 
 openroad_run = $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit
 
-.PHONY: all synth floorplan place drop check image model bench early unit clk-mux ci clean FORCE
+.PHONY: all synth floorplan place drop check image model bench early unit clk-mux ci clean signoff own FORCE
 
 all: place
 
@@ -113,3 +113,18 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.inputs $(BUILD)/*.log $(BUILD)/place.* $(REPORTS)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The sign-off command and the own checks both run even when one fails. The
+# run's figures go to runs/signoff.csv.
+signoff: $(BACK_FINAL)/snb.gds
+	status=0; \
+	signoff run signoff/snb.toml --record --out build/signoff_full || status=1; \
+	THREADS=$(THREADS) sh scripts/own_checks.sh || status=1; \
+	exit $$status
+
+# Own checks alone, on the final database as it stands
+own:
+	THREADS=$(THREADS) sh scripts/own_checks.sh

@@ -3,7 +3,7 @@
 // Set-point switches and resets on the clock mux netlist
 // ============================================================================
 
-`timescale 1ps/1ps
+`timescale 1ps/1fs
 
 // ============================================================================
 // One mux with its own phase of mem_pll_b
@@ -11,26 +11,49 @@
 module snb_clk_mux_probe #(
   parameter int PHASE_B = 0
 ) (
-  input  logic clk_a,
-  input  logic sel,
-  input  logic rst_n,
-  input  logic running,
-  output int   min_high,
-  output int   min_low,
-  output int   max_switch,
-  output int   max_stop,
-  output int   max_restart,
-  output int   switches,
-  output int   errors
+  input  logic   clk_a,
+  input  logic   sel,
+  input  logic   rst_n,
+  input  logic   running,
+  output longint min_high,
+  output longint min_low,
+  output longint max_switch,
+  output longint max_stop,
+  output longint max_restart,
+  output longint min_delay,
+  output longint min_settled,
+  output int     switches,
+  output int     errors
 );
 
   localparam int PERIOD_A   = 938;
   localparam int PERIOD_B   = 1250;
-  localparam int WINDOW     = 60;
   localparam int STOP_LIMIT = 4 * PERIOD_B;
 
   logic clk_b = 1'b0;
   logic clk_out;
+
+  // Times are kept in fs, so that annotated delays are not rounded to the
+  // ps. An output edge belongs to a PLL clock when it follows that clock's
+  // edge within the window (+window=PS), which must cover the mux delay.
+  longint window = 60_000;
+
+  function automatic longint now();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  initial begin
+    int window_ps;
+    if ($value$plusargs("window=%d", window_ps))
+      window = 1000 * longint'(window_ps);
+  end
+
+  // Delays of a netlist cut from the layout (+sdf=FILE)
+  initial begin
+    string sdf_file;
+    if ($value$plusargs("sdf=%s", sdf_file))
+      $sdf_annotate(sdf_file, u_dut);
+  end
 
   snb_clk_mux u_dut (
     .clk_a     (clk_a),
@@ -52,11 +75,13 @@ module snb_clk_mux_probe #(
   end
 
   initial begin
-    min_high = 1000000;
-    min_low = 1000000;
+    min_high = 1_000_000_000;
+    min_low = 1_000_000_000;
     max_switch = 0;
     max_stop = 0;
     max_restart = 0;
+    min_delay = 1_000_000_000;
+    min_settled = 1_000_000_000;
     switches = 0;
     errors = 0;
   end
@@ -64,28 +89,28 @@ module snb_clk_mux_probe #(
   // --------------------------------------------------------------------------
   // Pulse widths
   // --------------------------------------------------------------------------
-  time  rise_a = 0;
-  time  rise_b = 0;
-  time  out_rise = 0;
-  time  out_fall = 0;
-  logic out_known = 1'b0;
+  longint rise_a = 0;
+  longint rise_b = 0;
+  longint out_rise = 0;
+  longint out_fall = 0;
+  logic   out_known = 1'b0;
 
-  always @(posedge clk_a) rise_a = $time;
-  always @(posedge clk_b) rise_b = $time;
+  always @(posedge clk_a) rise_a = now();
+  always @(posedge clk_b) rise_b = now();
 
   always @(clk_out) begin
     if (clk_out === 1'b1 || clk_out === 1'b0) begin
       if (running && out_known) begin
-        if (clk_out === 1'b1 && ($time - out_fall) < min_low)
-          min_low = $time - out_fall;
-        if (clk_out === 1'b0 && ($time - out_rise) < min_high)
-          min_high = $time - out_rise;
+        if (clk_out === 1'b1 && (now() - out_fall) < min_low)
+          min_low = now() - out_fall;
+        if (clk_out === 1'b0 && (now() - out_rise) < min_high)
+          min_high = now() - out_rise;
       end
       out_known = 1'b1;
       if (clk_out === 1'b1)
-        out_rise = $time;
+        out_rise = now();
       else
-        out_fall = $time;
+        out_fall = now();
     end else if (running) begin
       errors = errors + 1;
       $display("ERROR phase %0d ps: clk_out unknown at %0t", PHASE_B, $time);
@@ -93,23 +118,23 @@ module snb_clk_mux_probe #(
   end
 
   // Whether an output rising edge can come from one PLL clock
-  function automatic logic rose_with(input int source, input time now);
+  function automatic logic rose_with(input int source, input longint time_fs);
     if (source == 0)
-      return (now - rise_a) <= WINDOW;
-    return (now - rise_b) <= WINDOW;
+      return (time_fs - rise_a) <= window;
+    return (time_fs - rise_b) <= window;
   endfunction
 
   // --------------------------------------------------------------------------
   // Switch and restart tracking
   // --------------------------------------------------------------------------
-  int   target = -1;
-  int   settled = -1;
-  logic restarting = 1'b0;
-  logic in_reset = 1'b1;
-  time  change_time = 0;
-  time  reset_time = 0;
-  time  candidate = 0;
-  logic candidate_ok = 1'b0;
+  int     target = -1;
+  int     settled = -1;
+  logic   restarting = 1'b0;
+  logic   in_reset = 1'b1;
+  longint change_time = 0;
+  longint reset_time = 0;
+  longint candidate = 0;
+  logic   candidate_ok = 1'b0;
 
   task automatic start_switch(input int new_target, input logic after_reset);
     if (running && !after_reset && target >= 0 && settled != target) begin
@@ -120,7 +145,7 @@ module snb_clk_mux_probe #(
     settled = -1;
     candidate_ok = 1'b0;
     restarting = after_reset;
-    change_time = $time;
+    change_time = now();
   endtask
 
   always @(sel) begin
@@ -130,7 +155,7 @@ module snb_clk_mux_probe #(
 
   always @(negedge rst_n) begin
     in_reset = 1'b1;
-    reset_time = $time;
+    reset_time = now();
     target = -1;
     settled = -1;
   end
@@ -142,20 +167,22 @@ module snb_clk_mux_probe #(
 
   always @(posedge clk_out) begin
     if (running && in_reset) begin
-      if ($time - reset_time > max_stop)
-        max_stop = $time - reset_time;
-      if ($time - reset_time > STOP_LIMIT) begin
+      if (now() - reset_time > max_stop)
+        max_stop = now() - reset_time;
+      if (now() - reset_time > 1000 * STOP_LIMIT) begin
         errors = errors + 1;
         $display("ERROR phase %0d ps: output still running in reset at %0t", PHASE_B, $time);
       end
     end else if (running && settled >= 0) begin
-      if (!rose_with(settled, $time)) begin
+      if (!rose_with(settled, now())) begin
         errors = errors + 1;
         $display("ERROR phase %0d ps: stray pulse at %0t", PHASE_B, $time);
+      end else if (settled == 0 && now() - rise_a < min_delay) begin
+        min_delay = now() - rise_a;
       end
     end else if (running && target >= 0) begin
-      if (candidate_ok && ($time - candidate) == (target == 0 ? PERIOD_A : PERIOD_B)
-          && rose_with(target, $time)) begin
+      if (candidate_ok && (now() - candidate) == 1000 * (target == 0 ? PERIOD_A : PERIOD_B)
+          && rose_with(target, now())) begin
         settled = target;
         if (restarting) begin
           if (candidate - change_time > max_restart)
@@ -165,13 +192,31 @@ module snb_clk_mux_probe #(
           if (candidate - change_time > max_switch)
             max_switch = candidate - change_time;
         end
-      end else if (rose_with(target, $time)) begin
-        candidate = $time;
+      end else if (rose_with(target, now())) begin
+        candidate = now();
         candidate_ok = 1'b1;
       end else begin
         candidate_ok = 1'b0;
       end
     end
+  end
+
+  // Pulses while one clock runs alone, which show the distortion of the
+  // gates themselves
+  longint settled_rise = 0;
+  longint settled_fall = 0;
+
+  always @(clk_out) begin
+    if (running && !in_reset && settled >= 0 && settled_rise > 0 && settled_fall > 0) begin
+      if (clk_out === 1'b1 && now() - settled_fall < min_settled)
+        min_settled = now() - settled_fall;
+      if (clk_out === 1'b0 && now() - settled_rise < min_settled)
+        min_settled = now() - settled_rise;
+    end
+    if (clk_out === 1'b1)
+      settled_rise = now();
+    else if (clk_out === 1'b0)
+      settled_fall = now();
   end
 
   // A switch still open when the run ends has failed
@@ -202,13 +247,15 @@ module snb_clk_mux_tb;
   logic rst_n = 1'b0;
   logic running = 1'b0;
 
-  int min_high [PHASES];
-  int min_low [PHASES];
-  int max_switch [PHASES];
-  int max_stop [PHASES];
-  int max_restart [PHASES];
-  int switches [PHASES];
-  int errors [PHASES];
+  longint min_high [PHASES];
+  longint min_low [PHASES];
+  longint max_switch [PHASES];
+  longint max_stop [PHASES];
+  longint max_restart [PHASES];
+  longint min_delay [PHASES];
+  longint min_settled [PHASES];
+  int     switches [PHASES];
+  int     errors [PHASES];
 
   always begin
     clk_a = 1'b1;
@@ -230,18 +277,22 @@ module snb_clk_mux_tb;
       .max_switch  (max_switch[g]),
       .max_stop    (max_stop[g]),
       .max_restart (max_restart[g]),
+      .min_delay   (min_delay[g]),
+      .min_settled (min_settled[g]),
       .switches    (switches[g]),
       .errors      (errors[g])
     );
   end
 
-  int step;
-  int worst_high;
-  int worst_low;
-  int worst_switch;
-  int worst_stop;
-  int worst_restart;
-  int total_switches;
+  int     step;
+  longint worst_high;
+  longint worst_low;
+  longint worst_switch;
+  longint worst_stop;
+  longint worst_restart;
+  longint least_delay;
+  longint least_settled;
+  int     total_switches;
   int total_errors;
   int expected_switches;
 
@@ -300,11 +351,13 @@ module snb_clk_mux_tb;
     #1;
 
     // Results over every phase
-    worst_high = 1000000;
-    worst_low = 1000000;
+    worst_high = 1_000_000_000;
+    worst_low = 1_000_000_000;
     worst_switch = 0;
     worst_stop = 0;
     worst_restart = 0;
+    least_delay = 1_000_000_000;
+    least_settled = 1_000_000_000;
     total_switches = 0;
     total_errors = 0;
     for (int i = 0; i < PHASES; i++) begin
@@ -318,6 +371,10 @@ module snb_clk_mux_tb;
         worst_stop = max_stop[i];
       if (max_restart[i] > worst_restart)
         worst_restart = max_restart[i];
+      if (min_delay[i] < least_delay)
+        least_delay = min_delay[i];
+      if (min_settled[i] < least_settled)
+        least_settled = min_settled[i];
       total_switches += switches[i];
       total_errors += errors[i];
     end
@@ -325,15 +382,27 @@ module snb_clk_mux_tb;
     $display("phase offsets of mem_pll_b   %0d (step %0d ps)", PHASES, PERIOD_B / PHASES);
     $display("sel points per direction     %0d", SEL_STEPS);
     $display("switches completed           %0d of %0d", total_switches, expected_switches);
-    $display("narrowest high pulse         %0d ps", worst_high);
-    $display("narrowest low pulse          %0d ps", worst_low);
-    $display("longest switch               %0d ps", worst_switch);
-    $display("longest stop after reset     %0d ps", worst_stop);
-    $display("longest restart after reset  %0d ps", worst_restart);
+    $display("narrowest high pulse         %0.1f ps", worst_high / 1000.0);
+    $display("narrowest low pulse          %0.1f ps", worst_low / 1000.0);
+    $display("narrowest pulse, one clock   %0.1f ps", least_settled / 1000.0);
+    $display("longest switch               %0.1f ps", worst_switch / 1000.0);
+    $display("longest stop after reset     %0.1f ps", worst_stop / 1000.0);
+    $display("longest restart after reset  %0.1f ps", worst_restart / 1000.0);
+    $display("mem_pll_a to clk_out delay   %0.1f ps", least_delay / 1000.0);
     $display("errors                       %0d", total_errors);
+    $display("FIGURE clk_mux_narrowest_pulse_ps %0.1f",
+             (worst_high < worst_low ? worst_high : worst_low) / 1000.0);
+    $display("FIGURE clk_mux_switch_ps %0.1f", worst_switch / 1000.0);
+
+    // With an SDF the output must lag mem_pll_a, or the annotation was lost
+    if ($test$plusargs("sdf=") && least_delay <= 0) begin
+      $display("ERROR no delay from mem_pll_a to clk_out, the SDF was not annotated");
+      total_errors++;
+    end
 
     if (total_errors == 0 && total_switches >= expected_switches
-        && worst_high >= MIN_PULSE && worst_low >= MIN_PULSE && worst_switch <= MAX_SWITCH)
+        && worst_high >= 1000 * MIN_PULSE && worst_low >= 1000 * MIN_PULSE
+        && worst_switch <= 1000 * MAX_SWITCH)
       $display("CLK_MUX PASS");
     else
       $display("CLK_MUX FAIL");

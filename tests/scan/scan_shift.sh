@@ -7,7 +7,7 @@ set -eu
 
 netlist=${1:?usage: tests/scan/scan_shift.sh NETLIST [CHAIN_REPORT]}
 report=${2:-build/snb/scan/chains.txt}
-work=build/snb/scan/sim
+work=${SCAN_WORK:-build/snb/scan/sim}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 if [ ! -f "$netlist" ] || [ ! -f "$report" ]; then
@@ -41,7 +41,7 @@ while read -r chain domain length last; do
   esac
 done < "$report"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "${THREADS:-3}" -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps --top-module scan_shift_tb -Mdir "$work/obj" \
   tests/scan/scan_shift_tb.sv "$work/cells.v" "$work/physical.v" sim/fakeregfile_*.v "$netlist" > "$work/build.log"
 
