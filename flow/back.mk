@@ -25,7 +25,7 @@ back_router   = BUILD_DIR=$(SNB_BUILD) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD
 # Clock trees
 # ----------------------------------------------------------------------------
 # The trees are built in high mode. Low and shift each repair hold on the
-# same trees in a session of their own.
+# same trees in a session of their own, and shift repairs slew first.
 cts: $(SNB_BUILD)/cts.odb
 
 $(SNB_BUILD)/cts.odb: $(SNB_BUILD)/place.odb flow/snb/clock.tcl $(BACK_SETUP) $(BACK_SDC)
@@ -34,7 +34,9 @@ $(SNB_BUILD)/cts.odb: $(SNB_BUILD)/place.odb flow/snb/clock.tcl $(BACK_SETUP) $(
 	  $(back_openroad) flow/snb/clock.tcl > $(BACK_LOGS)/cts_high.log 2>&1
 	MODE=low STAGE_IN=$(SNB_BUILD)/cts_high.odb STAGE_OUT=$(SNB_BUILD)/cts_low.odb \
 	  $(back_openroad) flow/snb/clock.tcl > $(BACK_LOGS)/cts_low.log 2>&1
-	MODE=shift STAGE_IN=$(SNB_BUILD)/cts_low.odb STAGE_OUT=$@ \
+	MODE=shift REPAIR=design STAGE_IN=$(SNB_BUILD)/cts_low.odb STAGE_OUT=$(SNB_BUILD)/cts_slew.odb \
+	  $(back_openroad) flow/snb/clock.tcl > $(BACK_LOGS)/cts_slew.log 2>&1
+	MODE=shift STAGE_IN=$(SNB_BUILD)/cts_slew.odb STAGE_OUT=$@ \
 	  $(back_openroad) flow/snb/clock.tcl > $(BACK_LOGS)/cts_shift.log 2>&1
 
 # ----------------------------------------------------------------------------

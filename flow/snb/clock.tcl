@@ -5,11 +5,11 @@
 
 # Shift hold is repaired with FF alone. With SS loaded as well, the shift
 # session ended at +4.0 ps while FF timed alone read -85.8 ps (runs/r10).
-# Shift setup has 10 ns and needs no SS repair.
+# Shift setup has 10 ns and needs no SS repair. The shift slew repair
+# (REPAIR=design) runs at SS, where slews are longest.
+set corners {SS FF}
 if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
-  set corners {FF}
-} else {
-  set corners {SS FF}
+  set corners [expr {[info exists ::env(REPAIR)] && $::env(REPAIR) eq "design" ? "SS" : "FF"}]
 }
 source flow/snb/setup.tcl
 source flow/lib/floorplan.tcl
@@ -380,6 +380,42 @@ puts "clock: $mode before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# ----------------------------------------------------------------------------
+# Shift slew repair
+# ----------------------------------------------------------------------------
+# The chain wires into SI are timed only in shift mode, and the placement
+# repair runs in high mode. scan_en and scan_mode are constant in every
+# mode's SDC, and the resizer leaves a constant net alone, so the 14,322 SE
+# pins hung unbuffered on one net (138 ns of slew in high mode, against
+# 320 ps). Their case analysis is lifted for this repair only.
+if {[env_or REPAIR timing] eq "design"} {
+  set cells_before [llength [$block getInsts]]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design
+  set_case_analysis 1 [get_ports {scan_en scan_mode}]
+
+  # One TIEHI held the set pins and D of both reset synchronizers among its
+  # 961 loads (40 ns of slew), and one TIELO 94 constant output ports.
+  # Each load gets a tie cell of its own.
+  repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+  repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+
+  # scan_clk runs from its pin to both test muxes on the port's drive alone
+  # (366 ps of slew at the mesh mux). A buffer at the pin drives the wire.
+  set box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+  insert_buffer -net scan_clk -buffer_cell BUFx16f_ASAP7_75t_SL \
+    -buffer_name scan_clk_port -net_name scan_clk_port \
+    -location [list [microns [$box xCenter]] [microns [$box yCenter]]]
+  puts "FIGURE design_repair_buffers_$mode [expr {[llength [$block getInsts]] - $cells_before}]"
+  detailed_placement
+  check_placement
+  estimate_parasitics -placement
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  write_db $output
+  puts "FIGURE clock_${mode}_design_seconds [expr {[clock seconds] - $stage_start}]"
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Repair
