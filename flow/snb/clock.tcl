@@ -1,6 +1,6 @@
 # ============================================================================
 # clock.tcl
-# Clock trees, SRAM clock groups and post-tree repair
+# Clock trees, SRAM clock taps and post-tree repair
 # ============================================================================
 
 # Shift hold is repaired with FF alone. With SS loaded as well, the shift
@@ -38,8 +38,6 @@ set root_cells   {mesh u_mesh_test_mux.u_mux mem u_mem_test_mux.u_mux}
 # 30 to 45 ps at SS, which put the mesh registers 20 to 70 ps over their
 # insertion limit. The trees are about 1% of the cells.
 set root_buffer  BUFx24_ASAP7_75t_SL
-set delay_cells  {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-                  BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set leaf_buffer  BUFx12_ASAP7_75t_SL
@@ -47,7 +45,6 @@ set leaf_sinks    20
 set leaf_diameter 30
 set sram_lead_min 40.0
 set sram_lead_max 60.0
-set sram_reach    40.0
 
 # Net driven by a root cell's output
 proc root_net {cell} {
@@ -156,9 +153,9 @@ if {$mode eq "high"} {
   # --------------------------------------------------------------------------
   # SRAM clock pins off the trees
   # --------------------------------------------------------------------------
-  # The tree builder puts macros on a tree of their own, clocked up to 150 ps
-  # from the registers, so the SRAM clock pins leave their nets until the
-  # register trees are built.
+  # The SRAM clock pins leave their nets until the register trees are built.
+  # Tapped from inner nets of those trees, the pins (25 fF each) loaded some
+  # nets to 100 fF and put the registers below them 50 ps after the mean.
   set sram_pins {}
   foreach {domain cell} $root_cells {
     foreach sink [tree_sinks [root_net $cell]] {
@@ -194,25 +191,39 @@ if {$mode eq "high"} {
   # itself. A BUFx24 beside the mux drives it instead. It goes in after the
   # tree, since the builder skips a net that a buffer already drives (CTS-0105).
   lassign [[$block findInst u_mesh_test_mux.u_mux] getLocation] trunk_x trunk_y
-  set trunk [sta::sta_to_db_inst [insert_buffer -net [[root_net u_mesh_test_mux.u_mux] getName] \
+  insert_buffer -net [[root_net u_mesh_test_mux.u_mux] getName] \
     -buffer_cell $trunk_buffer -buffer_name mesh_trunk -net_name mesh_trunk \
-    -location [list [microns $trunk_x] [microns [expr {$trunk_y - [dbu $row_height]}]]]]]
+    -location [list [microns $trunk_x] [microns [expr {$trunk_y - [dbu $row_height]}]]]
 
   detailed_placement
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
   # --------------------------------------------------------------------------
-  # SRAM clock pins onto the trees
+  # SRAM clock taps
   # --------------------------------------------------------------------------
-  proc distance {inst iterm} {
-    lassign [$inst getLocation] x1 y1
-    set box [$iterm getBBox]
-    return [microns [expr {abs($x1 - [$box xCenter]) + abs($y1 - [$box yCenter])}]]
-  }
-
+  # Each SRAM clock pin gets a buffer of its own, placed at the tree net that
+  # it taps, so the net carries a buffer input of 1 to 2 fF and not 25 fF
+  # over a long stub. The net is the one whose arrival, with about 35 ps for
+  # the buffer and 0.6 ps/um for its wire, is nearest the middle of the lead
+  # window. With 20 ps and 0.3 ps/um every pin came 5 to 70 ps late.
+  #
+  # A tree of its own for each domain's pins, from a second run of the
+  # builder, spread them over 300 ps, because the builder does not cluster
+  # 12 to 20 sinks and drove ten pins over 120 um from one buffer.
   proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+
+  # Mean clock arrival of the registers below a root cell, SRAMs left out
+  proc register_mean {cell} {
+    set arrivals {}
+    foreach pin [tree_sinks [root_net $cell]] {
+      if {![[[[ord::get_db_block] findInst [lindex [split $pin /] 0]] getMaster] isBlock]} {
+        lappend arrivals [clock_arrival $pin]
+      }
+    }
+    return [mean $arrivals]
   }
 
   # Nets of the tree that drive further tree buffers
@@ -240,128 +251,101 @@ if {$mode eq "high"} {
     return $inner
   }
 
+  # Distance in um from an SRAM pin to the nearest pin of a net, and where
   proc nearest_pin {net iterm} {
     set box [$iterm getBBox]
-    set nearest 1e9
+    set nearest {1e9 0 0}
     foreach other [$net getITerms] {
       set obox [$other getBBox]
       set span [microns [expr {abs([$obox xCenter] - [$box xCenter]) + abs([$obox yCenter] - [$box yCenter])}]]
-      set nearest [expr {min($nearest, $span)}]
+      if {$span < [lindex $nearest 0]} {
+        set nearest [list $span [microns [$obox xCenter]] [microns [$obox yCenter]]]
+      }
     }
     return $nearest
   }
 
   sta::find_timing
-  set register_means {}
+  set taps {}
   foreach {domain cell} $root_cells {
-    set register_mean [mean [lmap pin [tree_sinks [root_net $cell]] {clock_arrival $pin}]]
-    dict set register_means $domain $register_mean
-    puts [format "FIGURE %s_register_mean_ps %.1f" $domain $register_mean]
-  }
-
-  # Each SRAM clock pin goes on the inner tree net whose arrival, with
-  # 0.3 ps/um for the stub, is nearest the middle of the lead window, and
-  # of those within 10 ps of it, on the nearest. Leaf nets are never tapped,
-  # because a long stub there delays every register on the leaf.
-  set stub_ps_per_um 0.3
-  set pending {}
-  foreach {domain cell} $root_cells {
-    set register_mean [dict get $register_means $domain]
-    set target [expr {$register_mean - ($sram_lead_min + $sram_lead_max) / 2.0}]
-    set taps {}
+    set target [expr {[register_mean $cell] - ($sram_lead_min + $sram_lead_max) / 2.0}]
+    set nets {}
     foreach net [inner_nets [root_net $cell]] {
-      lappend taps $net [clock_arrival [pin_name [$net getFirstOutput]]]
+      lappend nets $net [clock_arrival [pin_name [$net getFirstOutput]]]
     }
     foreach iterm [dict get $sram_pins $domain] {
-      set chosen ""
       set best 1e9
-      foreach {net arrival} $taps {
-        set stub [nearest_pin $net $iterm]
-        set miss [expr {abs($arrival + $stub_ps_per_um * $stub - $target)}]
-        set cost [expr {max($miss - 10.0, 0.0) + 0.05 * $stub}]
+      foreach {net arrival} $nets {
+        set nearest [nearest_pin $net $iterm]
+        set cost [expr {abs($arrival + 35.0 + 0.6 * [lindex $nearest 0] - $target) + 0.02 * [lindex $nearest 0]}]
         if {$cost < $best} {
           set best $cost
-          set chosen $net
+          set chosen [list $net {*}[lrange $nearest 1 2]]
         }
       }
-      $iterm connect $chosen
-      dict set pending $iterm [dict create mean $register_mean domain $domain buffer NULL weakened 0]
+      $iterm connect [lindex $chosen 0]
+      dict set taps $iterm [list $domain {*}$chosen]
     }
   }
   estimate_parasitics -placement
 
-  # Every pin takes one step a pass, since each step changes the clock tree
-  # and costs a full timing update. A pin that leads too little moves up a
-  # level while the upper driver is within reach, or gets back the stronger
-  # buffer that it had. One that leads too much gets a buffer of its own,
-  # which is then weakened one size a pass. Rewiring and resizing come first
-  # in a pass, and the parasitics are estimated again before any buffer is
-  # inserted (EST-0104 otherwise).
-  for {set pass 0} {$pass < 8 && [dict size $pending] > 0} {incr pass} {
-    sta::find_timing
-    set leads [dict map {iterm state} $pending {
-      expr {[dict get $state mean] - [clock_arrival [pin_name $iterm]]}
-    }]
+  set tap_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+                 BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+  set tap_size {}
+  dict for {iterm tap} $taps {
+    lassign $tap domain net x y
+    set buffer [insert_buffer -net [$net getName] -load_pins [sta::find_pin [pin_name $iterm]] \
+      -buffer_cell [lindex $tap_sizes 3] -buffer_name ${domain}_sram_tap \
+      -net_name ${domain}_sram_tap -location [list $x $y]]
+    dict set tap_size $iterm [list [sta::sta_to_db_inst $buffer] 3]
+  }
+  estimate_parasitics -placement
 
+  # Each pass moves every tap buffer outside the window, less 2 ps, one
+  # size toward it: a smaller buffer delays its pin, a larger one speeds it.
+  for {set pass 0} {$pass < 6} {incr pass} {
+    sta::find_timing
     set changed 0
-    set late {}
-    dict for {iterm state} $pending {
-      set pin [pin_name $iterm]
-      set lead [dict get $leads $iterm]
-      set buffer [dict get $state buffer]
-      set weakened [dict get $state weakened]
-      if {$lead >= $sram_lead_min && $lead <= $sram_lead_max} {
-        dict unset pending $iterm
-        puts [format "clock: %-44s %-4s lead %6.1f ps" $pin [dict get $state domain] $lead]
-      } elseif {$lead < $sram_lead_min && $buffer eq "NULL"} {
-        set driver [[[$iterm getNet] getFirstOutput] getInst]
-        set reach 0
-        if {[regexp {^BUF} [[$driver getMaster] getName]]} {
-          set upper [[[$driver findITerm A] getNet] getFirstOutput]
-          set reach [expr {[distance [$upper getInst] $iterm] < $sram_reach}]
+    foreach {domain cell} $root_cells {
+      set register_mean [register_mean $cell]
+      foreach iterm [dict get $sram_pins $domain] {
+        lassign [dict get $tap_size $iterm] buffer size
+        set lead [expr {$register_mean - [clock_arrival [pin_name $iterm]]}]
+        if {$lead > $sram_lead_max - 2.0 && $size > 0} {
+          incr size -1
+        } elseif {$lead < $sram_lead_min + 2.0 && $size < [llength $tap_sizes] - 1} {
+          incr size
+        } else {
+          continue
         }
-        if {$reach} {
-          $iterm disconnect
-          $iterm connect [[$driver findITerm A] getNet]
-          set changed 1
-        }
-      } elseif {$lead < $sram_lead_min && $weakened > 0} {
-        $buffer swapMaster [[ord::get_db] findMaster [lindex $delay_cells [expr {$weakened - 1}]]]
-        dict set pending $iterm weakened [expr {$weakened - 1}]
-        set changed 1
-      } elseif {$lead > $sram_lead_max && $buffer eq "NULL"} {
-        lappend late $iterm
-      } elseif {$lead > $sram_lead_max && $weakened < [llength $delay_cells] - 1} {
-        incr weakened
-        $buffer swapMaster [[ord::get_db] findMaster [lindex $delay_cells $weakened]]
-        dict set pending $iterm weakened $weakened
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $tap_sizes $size]]
+        dict set tap_size $iterm [list $buffer $size]
         set changed 1
       }
     }
-    if {$changed} {
-      estimate_parasitics -placement
+    if {!$changed} {
+      break
     }
-    foreach iterm $late {
-      set pin [pin_name $iterm]
-      set domain [dict get $pending $iterm domain]
-      set box [$iterm getBBox]
-      set buffer [insert_buffer -net [[$iterm getNet] getName] -load_pins [sta::find_pin $pin] \
-        -buffer_cell [lindex $delay_cells 0] \
-        -location [list [microns [expr {[$box xMin] - [dbu 2.0]}]] [microns [$box yMin]]] \
-        -buffer_name ${domain}_sram_delay -net_name ${domain}_sram_delay]
-      dict set pending $iterm buffer [sta::sta_to_db_inst $buffer]
-    }
+    estimate_parasitics -placement
   }
 
-  # A pin that stays outside the window is left to hold repair and shows in
-  # the clock report's skew.
+  # Pins outside the window are left to hold repair and show in the skew
   sta::find_timing
-  dict for {iterm state} $pending {
-    set lead [expr {[dict get $state mean] - [clock_arrival [pin_name $iterm]]}]
-    puts [format "clock: %-44s %-4s lead %6.1f ps, outside the window" \
-      [pin_name $iterm] [dict get $state domain] $lead]
+  set outside 0
+  foreach {domain cell} $root_cells {
+    set register_mean [register_mean $cell]
+    puts [format "FIGURE %s_register_mean_ps %.1f" $domain $register_mean]
+    foreach iterm [dict get $sram_pins $domain] {
+      set lead [expr {$register_mean - [clock_arrival [pin_name $iterm]]}]
+      set note ""
+      if {$lead < $sram_lead_min || $lead > $sram_lead_max} {
+        incr outside
+        set note ", outside the window"
+      }
+      puts [format "clock: %-44s %-4s lead %6.1f ps%s" [pin_name $iterm] $domain $lead $note]
+    }
   }
-  puts "FIGURE sram_pins_outside_lead [dict size $pending]"
+  puts "FIGURE sram_pins_outside_lead $outside"
   global_connect
   detailed_placement
   estimate_parasitics -placement
