@@ -51,6 +51,12 @@ The targets and the measured results are listed below.
 | Global route overflow | 0 | 0 after 5 iterations, setup -99.5 ps there before repair | r11 |
 | DRC, LVS, antennas, detailed routing | clean | not run | |
 
+## RTL freeze
+
+The RTL is frozen at commit c10253c (the clock mux's NAND gating). A later
+change to `rtl/` needs a reason from a report, a review or a failing test,
+named in its commit message.
+
 ## Open items
 
 - The write rate at a B latency of 63 cycles is 2.610 cycles per line. A write
