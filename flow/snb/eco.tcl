@@ -101,8 +101,6 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_eco
 set_thread_count [env_or ROUTE_THREADS 8]
 detailed_route \
   -output_drc $report_dir/eco_drc.rpt \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -droute_end_iter 64 \
   -verbose 1
 

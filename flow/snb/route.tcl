@@ -80,8 +80,6 @@ if {$stage eq "detail"} {
   detailed_route \
     -output_drc $report_dir/route_drc.rpt \
     -output_maze $report_dir/route_maze.log \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer \
     -droute_end_iter 64 \
     -verbose 1
 
