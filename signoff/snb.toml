@@ -6,6 +6,10 @@
 include = ["signoff/snb.limits.toml", "signoff/snb_power.toml"]
 design  = "design.json"
 
+# About 85,000 instances after routing, so every tool gets four times its
+# usual time-out
+patience = 4
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
