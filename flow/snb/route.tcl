@@ -76,11 +76,13 @@ if {$stage eq "detail"} {
   read_db $build_dir/grt.odb
   source flow/lib/settings.tcl
 
+  # ROUTE_ITERATIONS cuts the router short for a trial database, whose
+  # markers then go to the sign-off DRC.
   set_thread_count [env_or ROUTE_THREADS 8]
   detailed_route \
     -output_drc $report_dir/route_drc.rpt \
     -output_maze $report_dir/route_maze.log \
-    -droute_end_iter 64 \
+    -droute_end_iter [env_or ROUTE_ITERATIONS 64] \
     -verbose 1
 
   if {[check_antennas] > 0} {
