@@ -127,7 +127,8 @@ if {$markers > 0} {
 # ----------------------------------------------------------------------------
 # Fill and views
 # ----------------------------------------------------------------------------
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
 check_supplies

@@ -16,7 +16,8 @@ read_db $input
 # ----------------------------------------------------------------------------
 # Plain fillers only. Decap cells dropped in after routing can sit against
 # M1 wires closer than the spacing rule allows.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 
 # ----------------------------------------------------------------------------
