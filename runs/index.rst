@@ -4,20 +4,25 @@ snb runs
 
 Each run that decided something has a record beside this table. Slack is at
 SS in high mode unless noted, with ideal clocks up to placement. Runs r10 and
-r11 are timed after the tree with propagated clocks, r11 with global-route
+r11 are timed after the tree with propagated clocks, r11 with global-route 
 parasitics; their hold column is the worst mode and corner (shift at FF in r10).
+From r13 on, slack is read after the repair of the stage. A (GR) marks slack
+at global-route parasitics, and the DRC column of r14 counts router markers.
 
-========  =================  ============  ==========  =========  ======  ========  =====  ===============  ===================================
-Run       RTL commit         Stage         WNS (ps)    TNS (ns)   Hold    Overflow  DRC    Cells / insts    Record
-========  =================  ============  ==========  =========  ======  ========  =====  ===============  ===================================
-r01       first full RTL     synthesis     n/a         n/a        n/a     n/a       n/a    78,771 cells     r01_first_synthesis.rst
-r02       c44db4f, f6ff211   bench         n/a         n/a        n/a     n/a       n/a    n/a              r02_bench_throughput.rst
-r03       first full RTL     placement     -98.0       n/a        n/a     n/a       n/a    74,657 insts     r03_first_placement.rst
-r04       f6ff211            placement     -52.8       -4.47      n/a     n/a       n/a    81,404 insts     r04_placement_resynthesis.rst
-r05       56a7b8f            placement     +24.2       0.00       n/a     n/a       n/a    81,587 insts     r05_ci_placement.rst
-r06       26480f7            placement     -32.5       -0.33      n/a     n/a       n/a    80,691 insts     r06_ci_grid.rst
-r07       b018415            placement     +32.2       0.00       n/a     n/a       n/a    81,010 insts     r07_ci_final.rst
-r10       f6ff211 (r04 db)   clock tree    -10.5       -0.24      -85.8   n/a       n/a    r04 + tree       r10_cts.rst
-r11       f6ff211 (r04 db)   global route  -99.5       -14.9      -18.6   0         n/a    r04 + tree       r11_grt.rst
-r12       26480f7 (grid)     floorplan     n/a         n/a        n/a     n/a       n/a    n/a              r12_drop.rst
-========  =================  ============  ==========  =========  ======  ========  =====  ===============  ===================================
+========  =================  ============  ==========  =========  ======  ========  ======  ===============  ===================================
+Run       RTL commit         Stage         WNS (ps)    TNS (ns)   Hold    Overflow  DRC     Cells / insts    Record
+========  =================  ============  ==========  =========  ======  ========  ======  ===============  ===================================
+r01       first full RTL     synthesis     n/a         n/a        n/a     n/a       n/a     78,771 cells     r01_first_synthesis.rst
+r02       c44db4f, f6ff211   bench         n/a         n/a        n/a     n/a       n/a     n/a              r02_bench_throughput.rst
+r03       first full RTL     placement     -98.0       n/a        n/a     n/a       n/a     74,657 insts     r03_first_placement.rst
+r04       f6ff211            placement     -52.8       -4.47      n/a     n/a       n/a     81,404 insts     r04_placement_resynthesis.rst
+r05       56a7b8f            placement     +24.2       0.00       n/a     n/a       n/a     81,587 insts     r05_ci_placement.rst
+r06       26480f7            placement     -32.5       -0.33      n/a     n/a       n/a     80,691 insts     r06_ci_grid.rst
+r07       b018415            placement     +32.2       0.00       n/a     n/a       n/a     81,010 insts     r07_ci_final.rst
+r10       f6ff211 (r04 db)   clock tree    -10.5       -0.24      -85.8   n/a       n/a     r04 + tree       r10_cts.rst
+r11       f6ff211 (r04 db)   global route  -99.5       -14.9      -18.6   0         n/a     r04 + tree       r11_grt.rst
+r12       26480f7 (grid)     floorplan     n/a         n/a        n/a     n/a       n/a     n/a              r12_drop.rst
+r13       150c19a (r07 db)   clock tree    +4.7        0.00       +2.4    n/a       n/a     r07 + tree       r13_cts_slew.rst
+r14       150c19a (r13 db)   detail route  +0.45 (GR)  0.00 (GR)  -0.01   0         16,081  about 85,000     r14_route_trial.rst
+r15       f9b8af2            global route  0.0 (GR)    0.00 (GR)  +0.93   0         n/a     80,944 placed    r15_cts_taps.rst
+========  =================  ============  ==========  =========  ======  ========  ======  ===============  ===================================

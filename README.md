@@ -19,12 +19,13 @@ the notch.
 ## Status
 
 The block is **not signed off**. The RTL, its testbench, the protocol models
-and the flow through placement are complete at full size. Clock trees and global
-routing have run once at full size and miss their targets; detailed routing, GDS
-and the whole sign-off run are not done yet. The function figures below
-come from commit b018415 (`signoff run signoff/snb.toml --only
-design,bench,coverage,mutants`), and the layout figures from the run named in
-each row (records in `runs/`).
+and the flow through global routing are complete at full size, and the RTL
+is frozen (below). Detailed routing has run as a trial of two iterations,
+which leaves about 16,000 router markers, and no whole sign-off run has been
+made yet. The function figures below come from commit b018415 and the bench
+run of commit c10253c (`signoff run signoff/snb.toml --only
+lock,design,bench`), and the layout figures from the run named in each row
+(records in `runs/`).
 
 The targets and the measured results are listed below.
 
@@ -38,18 +39,20 @@ The targets and the measured results are listed below.
 | Coverage, lines / branches | 90% / 90% | 99.82% / 99.79% | signoff coverage |
 | One-cycle match and allocate | 1 `mesh_clk` cycle | assertion holds in every run | RTL assertion |
 | Completion to first data flit | <= 5 `mesh_clk` cycles | 4 cycles, assertion holds | RTL assertion |
-| Mux narrowest pulse / switch time | >= 469 ps / <= 7.5 ns | 469 ps / 4.74 ns (zero-delay netlist) | `tests/clk_mux` |
+| Mux narrowest pulse / switch time | >= 469 ps / <= 7.5 ns | **468.3 ps, open** / 5.12 ns with the r15 database delays at SS (placement parasitics); 469.0 ps / 4.74 ns zero-delay | `tests/clk_mux` |
 | No unknown control output after reset | none | none (18 passed) | `tests/xprop` |
-| Placed instances | about 48,000 planned | 81,010 | r07 |
-| Starting utilization | 52% | 51.4% of the L core, 55.4% placed | r07 |
-| Setup at SS after placement, high / low | within about 5% of the period | +32.2 / +32.2 ps (r06 gave -32.5 ps on the same path) | r07 |
-| SLVT share | <= 25% | 0% (LVT only at placement) | r07 |
+| Placed instances | about 48,000 planned | 80,944 | r15 |
+| Starting utilization | 52% | 51.4% of the L core, 55.4% placed | r15 |
+| Setup at SS after placement, high / low | within about 5% of the period | +30.9 / +48.5 ps | r15 |
+| SLVT share | <= 25% | 1.1% after the tree | r15 |
 | Static IR drop per rail | <= 3% | 0.58% VDD, 0.84% VSS (early estimate at TT; sign-off ir not run) | r12 |
-| Hold at SS and FF, all modes | met | after the tree, before routing: high and low met; shift at FF **-85.8 ps, open** | r10 |
-| Clock insertion, `mesh_clk` / `mem_clk` | <= 350 / 400 ps | **485.8 / 429.6 ps at SS, open** (pre-route, SRAM pins included) | r10 |
-| Skew per domain | <= 80 ps | **275 / 184 ps at SS, open** (pre-route, SRAM pins included) | r10 |
-| Global route overflow | 0 | 0 after 5 iterations, setup -99.5 ps there before repair | r11 |
-| DRC, LVS, antennas, detailed routing | clean | not run | |
+| Clock insertion, `mesh_clk` / `mem_clk` | <= 350 / 400 ps | 273.4 / 298.8 ps at SS (tree stage, placement parasitics) | r15 |
+| Skew per domain, SRAM pins included | <= 80 ps | 73.3 / **92.6 ps, open** (tree stage) | r15 |
+| SRAM clock pins 40 to 60 ps ahead | all 32 | **23 of 32** (tree stage) | r15 |
+| Hold at SS and FF, all modes | met | met after each repair session (tree stage); not yet timed on the routed design | r13, r15 |
+| Global route overflow | 0 | 0, setup 0.0 ps and hold +0.9 ps after repair | r15 |
+| Detailed route markers | 0 | **about 16,000 after a two-iteration trial, open** | r14 |
+| Sign-off run, all checks | SIGNOFF PASS | **not run yet** | |
 
 ## RTL freeze
 
@@ -59,27 +62,32 @@ named in its commit message.
 
 ## Open items
 
-- The write rate at a B latency of 63 cycles is 2.610 cycles per line. A write
-  tracker holds the whole B latency, and 32 trackers carry a line every two
-  cycles only up to about 44 cycles of B latency. Write-staging entries that take
-  over a write after its last W beat would close it (specification section 8.2).
-- The clock trees miss insertion and skew (r10): the SRAM clock pins set both
-  the earliest and the latest arrivals, and 22 of 32 lie outside the 40 to 60 ps
-  lead. A small tree of its own for each domain's SRAM pins is the next step.
-  Shift-mode hold at FF misses by 85.8 ps when timed with FF alone.
-- Global routing reaches zero overflow on the tree database (r11), but setup
-  there is 99.5 ps short before repair, so detailed routing has not started.
-  The last overflow sat on the strip between the notch edge and the write
-  buffer macros, where the W data pins land. GDS, hand-off views and the whole
-  sign-off run are not done.
+- No whole sign-off run has been made. The first trial route (r14) left
+  16,081 router markers after iteration 0 and about 14,000 in iteration 1,
+  most of them end-of-line keep-out, spacing and shorts on M2 and M3.
+  Iteration 0 takes about 30 minutes at 12 threads, so a clean route needs
+  lower M2 and M3 pressure first. The frozen RTL (r15) is routed globally
+  and waits for detailed routing.
+- The write rate at a B latency of 63 cycles is 2.610 cycles per line.
+  A DBID is busy from its DBIDResp to its Comp, 81.3 ns at that latency,
+  and 32 DBIDs carry a line every two cycles only below 64 ns. Write-staging
+  entries alone cannot close it. It needs more DBIDs than trackers, which
+  changes the interface (specification section 8.2).
+- The clock mux's narrowest output pulse is 468.3 ps at SS with the delays
+  of the r15 database, against 469 ps. mem_pll_a's half period is exactly
+  469 ps, so any difference between the rise and fall delays of the path
+  shortens one phase. The NAND gating of the frozen RTL keeps that
+  difference under 2 ps (AND and OR gates gave 5 to 16 ps). No glitch was
+  seen in 400 switches at swept phases.
+- The `mem_clk` skew is 92.6 ps at the tree stage, against 80 ps. Four read
+  buffer `wclk` taps end at the largest tap buffer 12 to 15 ps late and need
+  a tap one level higher. Nine of 32 SRAM clock pins lie outside the 40 to
+  60 ps lead.
 - The `reset_mem` testbench run holds every R response while it expects every
   write's AW. A write whose 20-bit folded line tag equals an open read's tag then
   waits for ever, which the specification allows. The bench's addresses avoid
   this today only by chance (about 0.2% a run), so a change in memory-side timing
   can make that run fail without a design fault.
-- The read return's 64-way pending selection sits within about 65 ps of the
-  period at placement: it gave -32.5 ps in r06 and +32.2 ps in r07 on nearly the
-  same netlist. It is the first path to watch after the clock tree.
 - The mutant draw passes at exactly its bar (26 of 30). The survivors are the
   write-header read enable (a power saving), a check-bit correction constant in
   read-buffer word 2 (ECC injection reaches word 0 only), bit 5 of the write
@@ -91,6 +99,7 @@ named in its commit message.
   word 0 only.
 - No test injects an error into a poisoned write-buffer word, so the rule of
   interface section 5.4 for that case (Comp with DERR) is not checked.
+- CI takes about 35 to 45 minutes, over the 20 minutes aimed at.
 - Every miss stands in `signoff/pending` with its figure.
 
 ## Building and testing
@@ -113,7 +122,11 @@ about 45 minutes on 15 cores.
 | `make early` | `signoff run signoff/snb.toml --early build/snb/place.odb` |
 | `make model` | Both Murphi models (Rumur); not part of CI |
 | `make unit`, `make clk-mux` | SEC-DED unit test, clock mux netlist simulation |
-| `make cts`, `make grt`, `make route`, `make finish` | Later stages, not yet run at full size |
+| `make cts`, `make grt`, `make route`, `make finish`, `make gds` | Clock trees and repair in each mode, global route with repair, detailed route, fill and views, GDS |
+| `make clock_report` | Insertion and skew per domain from the final database, every mode at SS and FF |
+| `make eco` | Timing ECO on the final database (`ECO_MODE`, `ECO_MENDS`) |
+| `make signoff` | Builds snb from synthesis to GDS, runs `signoff run signoff/snb.toml --record` into `build/signoff_full`, then the own checks; fails if either fails |
+| `make own` | The own checks alone on `build/snb/final`: scan shift, four-state reset simulation, clock tree report, SLVT share, utilization of the L, clock mux with routed delays |
 
 A stage reruns when the content of its inputs changes. `build/` may be a link
 to a folder elsewhere.
@@ -131,6 +144,8 @@ input, as listed below. None of them repeats a check of the sign-off command.
 | Floorplan and scan check | `make check` | A write buffer turned R90 and `axi_arid[0]` moved to the north edge (6 faults) |
 | Scan shift simulation | `tests/scan/scan_shift.sh` | A broken chain and a missing file, on a small design |
 | Clock tree report | `scripts/clock_report.tcl` | Arrival files with a missing section, an unparsed line and limits exceeded |
+| SLVT share, utilization of the L | `scripts/final_checks.tcl` | SLVT limit set below the measured share |
+| Clock mux with routed delays | `tests/clk_mux/run.sh DATABASE [SPEF]` | An SDF path or instance that does not match; a 458.8 ps pulse on the placed netlist |
 | Murphi models | `make model` | Each rule broken in turn (table in doc/protocol_models.rst) |
 
 ## Tools
