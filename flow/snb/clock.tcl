@@ -192,7 +192,7 @@ if {$mode eq "high"} {
   # tree, since the builder skips a net that a buffer already drives (CTS-0105).
   lassign [[$block findInst u_mesh_test_mux.u_mux] getLocation] trunk_x trunk_y
   insert_buffer -net [[root_net u_mesh_test_mux.u_mux] getName] \
-    -buffer_cell $trunk_buffer -buffer_name mesh_trunk -net_name mesh_trunk \
+    -buffer_cell $trunk_buffer -buffer_name mesh_trunk -net_name mesh_trunk_clock \
     -location [list [microns $trunk_x] [microns [expr {$trunk_y - [dbu $row_height]}]]]
 
   detailed_placement
@@ -296,7 +296,7 @@ if {$mode eq "high"} {
     lassign $tap domain net x y
     set buffer [insert_buffer -net [$net getName] -load_pins [sta::find_pin [pin_name $iterm]] \
       -buffer_cell [lindex $tap_sizes 3] -buffer_name ${domain}_sram_tap \
-      -net_name ${domain}_sram_tap -location [list $x $y]]
+      -net_name ${domain}_sram_clock -location [list $x $y]]
     dict set tap_size $iterm [list [sta::sta_to_db_inst $buffer] 3]
   }
   estimate_parasitics -placement
@@ -389,7 +389,7 @@ if {[env_or REPAIR timing] eq "design"} {
   # (366 ps of slew at the mesh mux). A buffer at the pin drives the wire.
   set box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
   insert_buffer -net scan_clk -buffer_cell BUFx16f_ASAP7_75t_SL \
-    -buffer_name scan_clk_port -net_name scan_clk_port \
+    -buffer_name scan_clk_port -net_name scan_clk_buffered \
     -location [list [microns [$box xCenter]] [microns [$box yCenter]]]
   puts "FIGURE design_repair_buffers_$mode [expr {[llength [$block getInsts]] - $cells_before}]"
   detailed_placement

@@ -10,6 +10,21 @@ set final_dir [env_or FINAL_DIR $build_dir/final]
 file mkdir $final_dir
 
 read_db $input
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+# A net that bears the name of an instance is refused by Verilog readers
+# (Yosys, Verilator). Such a net takes a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "FIGURE renamed_nets $renamed"
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -31,7 +46,7 @@ if {[check_antennas] > 0} {
 }
 
 set open_nets 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
   }

@@ -1,6 +1,6 @@
 # ============================================================================
 # image.py
-# Layout picture of the placed block from its DEF
+# Layout picture of the block from its DEF, fill left out
 # ============================================================================
 
 import glob
@@ -43,7 +43,7 @@ layers = {kind: picture.layer(number, 0) for number, kind in
 
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.startswith("VIA"):
+    if name.startswith("VIA") or name.startswith("FILLER"):
         continue
     if name.startswith("fakeregfile"):
         kind = "sram"
