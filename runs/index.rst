@@ -7,7 +7,7 @@ SS in high mode unless noted, with ideal clocks up to placement. Runs r10 and
 r11 are timed after the tree with propagated clocks, r11 with global-route 
 parasitics; their hold column is the worst mode and corner (shift at FF in r10).
 From r13 on, slack is read after the repair of the stage. A (GR) marks slack
-at global-route parasitics, and the DRC column of r14 counts router markers.
+at global-route parasitics, and the DRC column of r14 counts router markers after two iterations.
 
 ========  =================  ============  ==========  =========  ======  ========  ======  ===============  ===================================
 Run       RTL commit         Stage         WNS (ps)    TNS (ns)   Hold    Overflow  DRC     Cells / insts    Record
@@ -23,6 +23,7 @@ r10       f6ff211 (r04 db)   clock tree    -10.5       -0.24      -85.8   n/a   
 r11       f6ff211 (r04 db)   global route  -99.5       -14.9      -18.6   0         n/a     r04 + tree       r11_grt.rst
 r12       26480f7 (grid)     floorplan     n/a         n/a        n/a     n/a       n/a     n/a              r12_drop.rst
 r13       150c19a (r07 db)   clock tree    +4.7        0.00       +2.4    n/a       n/a     r07 + tree       r13_cts_slew.rst
-r14       150c19a (r13 db)   detail route  +0.45 (GR)  0.00 (GR)  -0.01   0         16,081  about 85,000     r14_route_trial.rst
+r14       150c19a (r13 db)   detail route  +0.45 (GR)  0.00 (GR)  -0.01   0         3,606   about 85,000     r14_route_trial.rst
 r15       f9b8af2            global route  0.0 (GR)    0.00 (GR)  +0.93   0         n/a     80,944 placed    r15_cts_taps.rst
+r16       150c19a (r14 db)   GDS           n/a         n/a        n/a     0         3,606   84,865 cells     r16_first_gds.rst
 ========  =================  ============  ==========  =========  ======  ========  ======  ===============  ===================================

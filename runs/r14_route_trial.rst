@@ -47,4 +47,24 @@ The first detailed route, at 8 threads and up to 64 iterations, took
 Iteration 1 ran at about the same pace, so that route was stopped after
 52 min. The stage was then run with ``ROUTE_ITERATIONS=1`` at 12 threads,
 which runs iterations 0 and 1 and writes the database with the markers
-left, for a trial GDS. Iteration 0 gave the same 16,081 markers in 29 min.
+left, for a trial GDS. Iteration 0 gave the same 16,081 markers in 29 min,
+and iteration 1 cut them to 3,606 in 32 min::
+
+    [INFO DRT-0199]   Number of violations = 3606.
+    Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6     M7
+    Metal Spacing       23     37    812      0     69      0      4      0    174      1
+    Short                0     73    140      0     94      0      2      0      8      0
+    eolKeepOut           0    822    131      0    211      0      3      0      1      1
+    FIGURE router_violations 3606
+    FIGURE unrouted_nets 0
+    FIGURE detail_route_seconds 4449
+
+The router was converging when it was cut short, so the markers say little
+about the floorplan yet. Half of the stage's 74 min went to the first
+iteration, and pin access took another 9 min.
+
+Not checked
+-----------
+
+The routed database was not timed at this stage, and the markers were not
+located on the layout. The route of the frozen RTL (r15) is not run yet.

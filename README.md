@@ -9,20 +9,21 @@ one database. The specification is in [doc/spec.rst](doc/spec.rst), the ports,
 flits, registers and ordering rules in [doc/interface.rst](doc/interface.rst),
 and the conditions on the neighbours in [doc/integration.rst](doc/integration.rst).
 
-![snb after placement](doc/images/snb_place.png)
+![snb after routing](doc/images/snb_route.png)
 
-The picture shows the L after placement (run r07): the read-buffer row in the
-west body, the read-header and request-FIFO macros at the inner corner, the
-write buffers along the east arm, CHI pins on the north edge and AXI pins on
-the notch.
+The picture shows the L after the trial route (run r16, commit 150c19a,
+fill left out): the read-buffer row in the west body, the read-header and
+request-FIFO macros at the inner corner, the write buffers along the east
+arm, CHI pins on the north edge and AXI pins on the notch.
 
 ## Status
 
 The block is **not signed off**. The RTL, its testbench, the protocol models
 and the flow through global routing are complete at full size, and the RTL
-is frozen (below). Detailed routing has run as a trial of two iterations,
-which leaves about 16,000 router markers, and no whole sign-off run has been
-made yet. The function figures below come from commit b018415 and the bench
+is frozen (below). A first GDS was made from a trial route of the RTL
+before the freeze, cut after two detailed-route iterations with 3,606
+router markers (r14, r16). A sign-off run on it stopped before its verdict,
+so no whole sign-off run has been made yet. The function figures below come from commit b018415 and the bench
 run of commit c10253c (`signoff run signoff/snb.toml --only
 lock,design,bench`), and the layout figures from the run named in each row
 (records in `runs/`).
@@ -44,15 +45,16 @@ The targets and the measured results are listed below.
 | Placed instances | about 48,000 planned | 80,944 | r15 |
 | Starting utilization | 52% | 51.4% of the L core, 55.4% placed | r15 |
 | Setup at SS after placement, high / low | within about 5% of the period | +30.9 / +48.5 ps | r15 |
-| SLVT share | <= 25% | 1.1% after the tree | r15 |
+| SLVT share | <= 25% | 1.06% of 84,865 cells after routing | r16 |
+| Utilization of the L after routing | none given | 59.0% | r16 |
 | Static IR drop per rail | <= 3% | 0.58% VDD, 0.84% VSS (early estimate at TT; sign-off ir not run) | r12 |
-| Clock insertion, `mesh_clk` / `mem_clk` | <= 350 / 400 ps | 273.4 / 298.8 ps at SS (tree stage, placement parasitics) | r15 |
-| Skew per domain, SRAM pins included | <= 80 ps | 73.3 / **92.6 ps, open** (tree stage) | r15 |
+| Clock insertion, `mesh_clk` / `mem_clk` | <= 350 / 400 ps | 320.6 / 362.7 ps at SS, routed (old tree); 273.4 / 298.8 ps with the SRAM tap buffers at the tree stage | r16, r15 |
+| Skew per domain, SRAM pins included | <= 80 ps | **136.0 / 166.8 ps at SS, routed (old tree), open**; 73.3 / 92.6 ps with the SRAM tap buffers at the tree stage | r16, r15 |
 | SRAM clock pins 40 to 60 ps ahead | all 32 | **23 of 32** (tree stage) | r15 |
 | Hold at SS and FF, all modes | met | met after each repair session (tree stage); not yet timed on the routed design | r13, r15 |
 | Global route overflow | 0 | 0, setup 0.0 ps and hold +0.9 ps after repair | r15 |
-| Detailed route markers | 0 | **about 16,000 after a two-iteration trial, open** | r14 |
-| Sign-off run, all checks | SIGNOFF PASS | **not run yet** | |
+| Detailed route markers | 0 | **3,606 after a two-iteration trial, open** | r14 |
+| Sign-off run, all checks | SIGNOFF PASS | **no verdict yet**: the run on r16 passed size, design, placement, grid, bench and coverage, failed lvs (89 shorts of the cut route), and could not read the netlist for crossings, equiv, power and ir (a name clash, since fixed in the flow) | r16 |
 
 ## RTL freeze
 
@@ -62,12 +64,11 @@ named in its commit message.
 
 ## Open items
 
-- No whole sign-off run has been made. The first trial route (r14) left
-  16,081 router markers after iteration 0 and about 14,000 in iteration 1,
-  most of them end-of-line keep-out, spacing and shorts on M2 and M3.
-  Iteration 0 takes about 30 minutes at 12 threads, so a clean route needs
-  lower M2 and M3 pressure first. The frozen RTL (r15) is routed globally
-  and waits for detailed routing.
+- No whole sign-off run has been made. The trial route (r14) was cut
+  after two iterations of the detailed router, which took 16,081 markers
+  down to 3,606 in 74 minutes at 12 threads. A full route will take several
+  more iterations. The frozen RTL (r15) is routed globally and waits for
+  detailed routing.
 - The write rate at a B latency of 63 cycles is 2.610 cycles per line.
   A DBID is busy from its DBIDResp to its Comp, 81.3 ns at that latency,
   and 32 DBIDs carry a line every two cycles only below 64 ns. Write-staging
