@@ -31,7 +31,10 @@ entry that says "not run yet" has no covering run so far.
 4    With the request FIFO full, a newer       high      Ready reads are pushed before       Testbench run same_line, check review row 4:
      write overtakes an ordered read on AXI              writes. Read tag set at pop         passed
 5    A one-domain reset moves a Gray pointer   high      Reset handshake between the         Testbench runs reset_mesh and reset_mem at
-     on one side only and replays transfers              domains (see row 22)                swept phases, check review row 5: passed
+     on one side only and replays transfers              domains (see row 22)                swept phases, check review row 5: passed on
+                                                                                             RTL. The sign-off gate-level runs of the
+                                                                                             synthesized netlist fail this check at
+                                                                                             power-up (run r16): open
 6    Holds on a write that gets no B are       high      A release for every way a write     Testbench runs reset_mem, config and
      never released                                      ends. Window accesses not matched   opcodes, check review row 6: passed
 7    Link flits are decoded as requests and    high      Link flits counted at the pin       Testbench run link, check review row 7:
@@ -71,9 +74,9 @@ entry that says "not run yet" has no covering run so far.
                                                                                              with the NAND gates of r15: open against 469 ps
 18   A double-bit read error gives Poison      low       Poisoned word leaves as zero data   Testbench run errors, check review row 18:
      with mismatched DataCheck                           with matching DataCheck             passed
-19   Leaving scan mode with resets released    low       Both resets asserted across scan    Scan shift simulation on a trial placement:
-     starts from the shifted state                       exit (integration)                  passed. Four-state simulation not written
-                                                                                             yet
+19   Leaving scan mode with resets released    low       Both resets asserted across scan    Scan shift simulation on the routed netlist
+     starts from the shifted state                       exit (integration)                  (run r16): 16 chains passed. Four-state
+                                                                                             reset simulation (tests/xprop): 18 passed
 20   Strict read priority starves a write      high      A ready write waits only for reads  Testbench run same_line, write behind a
      forever under a read stream                         ready by its own ready cycle        waiting read stream: passed. Murphi pipeline
                                                                                              model, bounded waiting: passed

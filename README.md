@@ -54,7 +54,7 @@ The targets and the measured results are listed below.
 | Hold at SS and FF, all modes | met | met after each repair session (tree stage); not yet timed on the routed design | r13, r15 |
 | Global route overflow | 0 | 0, setup 0.0 ps and hold +0.9 ps after repair | r15 |
 | Detailed route markers | 0 | **3,606 after a two-iteration trial, open** | r14 |
-| Sign-off run, all checks | SIGNOFF PASS | **no verdict yet**: the run on r16 passed size, design, placement, grid, bench and coverage, failed lvs (89 shorts of the cut route), and could not read the netlist for crossings, equiv, power and ir (a name clash, since fixed in the flow) | r16 |
+| Sign-off run, all checks | SIGNOFF PASS | **no verdict yet**: the run on r16 passed size, design, placement, grid, bench and coverage, failed lvs (89 shorts of the cut route), could not read the netlist for crossings, equiv, power and ir (a name clash, since fixed in the flow), and failed gatesim at power-up (open) | r16 |
 
 ## RTL freeze
 
@@ -64,6 +64,12 @@ named in its commit message.
 
 ## Open items
 
+- The sign-off gate-level runs of the synthesized netlist fail every test
+  at power-up (r16): `axi_arvalid` is high at the second memory edge of the
+  first memory reset. The AXI output registers reset synchronously on
+  `mem_clk`, which the clock mux stops during a memory reset, so a register
+  that powers up at 1 stays there until the reset ends. This needs an RTL
+  change, which is the first reason to reopen the frozen RTL.
 - No whole sign-off run has been made. The trial route (r14) was cut
   after two iterations of the detailed router, which took 16,081 markers
   down to 3,606 in 74 minutes at 12 threads. A full route will take several
