@@ -108,7 +108,26 @@ it, so the checks that read the final netlist stopped there::
             fail synth/test=workload: fails from seed1, seed2, seed3: BENCH FAIL, after: 2000 ERROR: review row 5:
             at mem edge 2 after mem_rst_n fell: arvalid 1 awvalid 0 wvalid 0 rready 0 bready 0
 
-The lvs shorts come from the router markers that the cut route left.
+The run then reached the timing checks on its own extraction::
+
+    FAIL  parasitics   0 of 3 items passed, 1166 s
+            fail SS: 8 of 86505 loaded nets have no or partial parasitics (unrouted or open?): mem_sram_delay4353, ...
+    FAIL  electrical   15 of 19 items passed, 1166 s
+            fail slew/high/SS: 5 pins over; worst _106741_/A1 0.3747 ns (at most 0.32)
+            fail port_buffers: 51 ports meet logic with no buffer or pad between: axi_arready, axi_awready, axi_rdata[0], ...
+    PASS  corners      14 of 14 items passed, 1170 s
+    FAIL  slack        68 of 78 items passed, 1172 s
+            fail setup/high/SS: -0.044359 ns, u_mesh_ctrl.u_req_sched.s1_id[1]_reg/QN to u_req_fifo.u_ram_lo.u_ram/wdata_in[40]; 37 of 29793 endpoints miss
+            fail hold/high/FF: -0.009837 ns, axi_rdata[250] to u_axi_issue.r_data[250]_reg/D; 84 of 29759 endpoints miss
+            fail hold/shift/FF: -0.007531 ns, ...wr_hold_index[1][16]_reg/QN to ...wr_hold_index[1][58]_reg/SI; 63 of 29789 endpoints miss
+
+The lvs shorts come from the router markers that the cut route left. The
+parasitics misses are the eight nets of the name clash. Low mode read the
+same setup and hold as high mode. The hold misses lie on the AXI read data
+inputs and on scan chain links, which the global-route repair, run in high
+mode with SS and FF together, left short at FF. The 51 AXI inputs without a
+port buffer drive logic directly, so the flow's port buffering does not
+reach them.
 
 The gate-level runs of the synthesized netlist fail every test at
 power-up, where the same tests pass on the RTL. The check asks that no AXI
@@ -126,7 +145,7 @@ Not run
 -------
 
 The sign-off run had not ended when work stopped, so it gave no verdict and
-``runs/signoff.csv`` was not written. Timing, DRC, LVS, power and static IR
-drop have no sign-off figures yet. The netlist clash also holds in the r15
+``runs/signoff.csv`` was not written. DRC, power and static IR drop have no
+sign-off figures yet, and the checks after slack were not read. The netlist clash also holds in the r15
 database, whose tree came from the same ``insert_buffer`` calls, and the
 rename in the finish stage covers it.

@@ -54,7 +54,7 @@ The targets and the measured results are listed below.
 | Hold at SS and FF, all modes | met | met after each repair session (tree stage); not yet timed on the routed design | r13, r15 |
 | Global route overflow | 0 | 0, setup 0.0 ps and hold +0.9 ps after repair | r15 |
 | Detailed route markers | 0 | **3,606 after a two-iteration trial, open** | r14 |
-| Sign-off run, all checks | SIGNOFF PASS | **no verdict yet**: the run on r16 passed size, design, placement, grid, bench and coverage, failed lvs (89 shorts of the cut route), could not read the netlist for crossings, equiv, power and ir (a name clash, since fixed in the flow), and failed gatesim at power-up (open) | r16 |
+| Sign-off run, all checks | SIGNOFF PASS | **no verdict yet**: the run on r16 passed size, design, placement, grid, bench and coverage, failed lvs (89 shorts of the cut route), could not read the netlist for crossings, equiv, power and ir (a name clash, since fixed in the flow), and failed gatesim at power-up (open); timing on the trial route: setup -44.4 ps at SS, hold -9.8 ps at FF, 5 slew pins over, 51 AXI inputs without a port buffer | r16 |
 
 ## RTL freeze
 
