@@ -10,7 +10,9 @@ FLOW_THREADS  ?= 6
 ROUTE_THREADS ?= 8
 
 BACK_LOGS  := $(SNB_BUILD)/logs
-BACK_FINAL := $(SNB_BUILD)/final
+BACK_FINISH := $(SNB_BUILD)/finish
+BACK_ECO    := $(SNB_BUILD)/eco
+BACK_FINAL  := $(SNB_BUILD)/final
 BACK_SETUP := flow/snb/setup.tcl flow/lib/platform.tcl flow/lib/settings.tcl \
               flow/lib/rc.tcl flow/lib/checks.tcl flow/lib/floorplan.tcl
 BACK_SDC   := constraints/snb_high.sdc constraints/snb_low.sdc \
@@ -19,7 +21,7 @@ BACK_SDC   := constraints/snb_high.sdc constraints/snb_low.sdc \
 back_openroad = BUILD_DIR=$(SNB_BUILD) $(OPENROAD) -threads $(FLOW_THREADS) -no_splash -exit
 back_router   = BUILD_DIR=$(SNB_BUILD) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) -no_splash -exit
 
-.PHONY: cts grt route finish gds clock_report eco
+.PHONY: cts grt route finish eco final gds clock_report
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -55,14 +57,41 @@ $(SNB_BUILD)/route.odb: $(SNB_BUILD)/grt.odb flow/snb/route.tcl
 	STAGE=detail $(back_router) flow/snb/route.tcl > $(BACK_LOGS)/route.log 2>&1
 
 # ----------------------------------------------------------------------------
-# Fill, views and GDS
+# Fill and views of the routed design
 # ----------------------------------------------------------------------------
-finish: $(BACK_FINAL)/snb.odb
+finish: $(BACK_FINISH)/snb.odb
 
-$(BACK_FINAL)/snb.odb: $(SNB_BUILD)/route.odb flow/snb/finish.tcl $(BACK_SETUP)
+$(BACK_FINISH)/snb.odb: $(SNB_BUILD)/route.odb flow/snb/finish.tcl $(BACK_SETUP)
 	mkdir -p $(BACK_LOGS)
-	STAGE_IN=$< FINAL_DIR=$(BACK_FINAL) \
+	STAGE_IN=$< FINAL_DIR=$(BACK_FINISH) \
 	  $(back_openroad) flow/snb/finish.tcl > $(BACK_LOGS)/finish.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Timing ECO on the routed database, then the final views and GDS
+# ----------------------------------------------------------------------------
+# Each step is MODE:CORNERS and runs eco.tcl in a session of its own on the
+# previous step's database and parasitics. Setup and slew are repaired in
+# the session that loads SS, hold in a session that loads FF alone, in each
+# mode whose clocks differ (low mode shares the trees and the hold paths of
+# high mode; shift has its own). The last step's views become final/.
+ECO_STEPS ?= high:SS high:FF shift:FF
+
+eco: $(BACK_FINAL)/snb.odb
+final: $(BACK_FINAL)/snb.odb
+
+$(BACK_FINAL)/snb.odb: $(BACK_FINISH)/snb.odb flow/snb/eco.tcl
+	mkdir -p $(BACK_LOGS) $(BACK_ECO) $(BACK_FINAL)
+	view=$(BACK_FINISH)/snb; step=0; \
+	for eco_step in $(ECO_STEPS); do \
+	  step=$$((step + 1)); mode=$${eco_step%%:*}; corners=$${eco_step#*:}; \
+	  out=$(BACK_ECO)/step$${step}_$${mode}_$${corners}; \
+	  MODE=$$mode ECO_CORNERS=$$corners STAGE_IN=$$view.odb SPEF_IN=$$view.spef STAGE_OUT=$$out.odb \
+	    $(back_router) flow/snb/eco.tcl > $(BACK_LOGS)/eco_$${step}_$${mode}_$${corners}.log 2>&1 || exit 1; \
+	  view=$$out; \
+	done; \
+	for ext in def v spef; do cp $$view.$$ext $(BACK_FINAL)/snb.$$ext; done; \
+	cp $${view}_pg.v $(BACK_FINAL)/snb_pg.v; \
+	cp $$view.odb $@
 
 gds: $(BACK_FINAL)/snb.gds
 
@@ -88,15 +117,3 @@ clock_report: $(BACK_FINAL)/snb.odb scripts/clock_report.tcl
 	done; \
 	exit $$status
 
-# ----------------------------------------------------------------------------
-# ECO on the routed database
-# ----------------------------------------------------------------------------
-# ECO_MODE picks the SDC, ECO_MENDS names a file of insert_buffer mends.
-ECO_MODE  ?= high
-ECO_MENDS ?=
-
-eco: $(BACK_FINAL)/snb.odb flow/snb/eco.tcl
-	mkdir -p $(BACK_LOGS) $(SNB_BUILD)/eco
-	MODE=$(ECO_MODE) ECO_MENDS=$(ECO_MENDS) STAGE_IN=$(BACK_FINAL)/snb.odb STAGE_OUT=$(SNB_BUILD)/eco/snb.odb \
-	  $(back_router) flow/snb/eco.tcl > $(BACK_LOGS)/eco_$(ECO_MODE).log 2>&1
-	$(PYTHON_EXE) scripts/gds.py --def $(SNB_BUILD)/eco/snb.def --out $(SNB_BUILD)/eco/snb.gds > $(BACK_LOGS)/eco_gds.log 2>&1

@@ -3,14 +3,18 @@
 # Timing ECO on the routed database of snb
 # ============================================================================
 
-set corners {SS FF}
+# ECO_CORNERS names the corners loaded in this session. Setup and slew are
+# repaired when SS is loaded, hold when FF is. A hold session loads FF
+# alone, so that the fast view carries only fast delays.
+set corners [split [env_or ECO_CORNERS SS+FF] +]
 source flow/snb/setup.tcl
 
 set mode      [env_or MODE high]
 set sdc_shift [env_or SDC_SHIFT constraints/snb_shift.sdc]
 set sdc       [dict get [list high $sdc_high low $sdc_low shift $sdc_shift] $mode]
-set input     [env_or STAGE_IN  $build_dir/final/snb.odb]
+set input     [env_or STAGE_IN  $build_dir/finish/snb.odb]
 set output    [env_or STAGE_OUT $build_dir/eco/snb.odb]
+set spef_in   [env_or SPEF_IN   [file rootname $input].spef]
 set mends     [env_or ECO_MENDS ""]
 file mkdir [file dirname $output]
 
@@ -28,10 +32,10 @@ set block [ord::get_db_block]
 # Extracted parasitics of the routed design, one file a corner. The kit has
 # one set of extraction rules, so both corners default to the same file.
 foreach corner $corners {
-  read_spef -corner $corner [env_or SPEF_$corner $build_dir/final/snb.spef]
+  read_spef -corner $corner $spef_in
 }
 
-puts "eco: $mode before"
+puts "eco: $mode $corners before"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -50,10 +54,15 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-if {$mode ne "shift"} {
-  repair_timing -setup -setup_margin 0 -max_passes 5
+if {"SS" in $corners} {
+  repair_design
+  if {$mode ne "shift"} {
+    repair_timing -setup -setup_margin 0 -max_passes 5
+  }
 }
-repair_timing -hold -hold_margin 4 -max_buffer_percent 5
+if {"FF" in $corners} {
+  repair_timing -hold -hold_margin 4 -max_buffer_percent 5
+}
 
 # Endpoints that hold repair leaves behind (RSZ-0064) are mended by hand in
 # a file of insert_buffer commands, each with -load_pins, -buffer_cell,
@@ -118,11 +127,8 @@ if {[file exists $report_dir/eco_drc.rpt]} {
   }
   close $report
 }
+# Markers that remain go to the sign-off DRC, as after the main route
 puts "FIGURE eco_router_violations $markers"
-if {$markers > 0} {
-  write_db [file rootname $output]_failed.odb
-  error "eco: $markers router violations"
-}
 
 # ----------------------------------------------------------------------------
 # Fill and views
@@ -136,6 +142,7 @@ check_supplies
 write_db      $output
 write_def     [file rootname $output].def
 write_verilog [file rootname $output].v
+write_verilog -include_pwr_gnd [file rootname $output]_pg.v
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -144,7 +151,7 @@ write_spef [file rootname $output].spef
 foreach corner $corners {
   read_spef -corner $corner [file rootname $output].spef
 }
-puts "eco: $mode after"
+puts "eco: $mode $corners after"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -129,9 +129,9 @@ about 45 minutes on 15 cores.
 | `make early` | `signoff run signoff/snb.toml --early build/snb/place.odb` |
 | `make model` | Both Murphi models (Rumur); not part of CI |
 | `make unit`, `make clk-mux` | SEC-DED unit test, clock mux netlist simulation |
-| `make cts`, `make grt`, `make route`, `make finish`, `make gds` | Clock trees and repair in each mode, global route with repair, detailed route, fill and views, GDS |
+| `make cts`, `make grt`, `make route`, `make finish` | Clock trees and repair in each mode, global route with repair, detailed route, fill and views of the routed design in `build/snb/finish` |
+| `make final` (or `make eco`), `make gds` | Timing ECO steps on the routed database (`ECO_STEPS`, default `high:SS high:FF shift:FF`: setup and slew with SS loaded, hold with FF alone), whose last step gives `build/snb/final`, then its GDS |
 | `make clock_report` | Insertion and skew per domain from the final database, every mode at SS and FF |
-| `make eco` | Timing ECO on the final database (`ECO_MODE`, `ECO_MENDS`) |
 | `make signoff` | Builds snb from synthesis to GDS, runs `signoff run signoff/snb.toml --record` into `build/signoff_full`, then the own checks; fails if either fails |
 | `make own` | The own checks alone on `build/snb/final`: scan shift, four-state reset simulation, clock tree report, SLVT share, utilization of the L, clock mux with routed delays |
 
