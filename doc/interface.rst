@@ -21,7 +21,10 @@ of AMBA 5 CHI Issue E with 48-bit addresses, 11-bit node IDs, 256-bit data,
 DataCheck and Poison, and no RSVDC.
 
 Every input is captured in a register at its pin, and every output is driven
-from a register. Cycle numbers in this document count rising edges of the
+from a register. The five AXI handshake outputs (``axi_arvalid``,
+``axi_awvalid``, ``axi_wvalid``, ``axi_rready``, ``axi_bready``) pass one AND
+gate after their register, with the synchronized memory reset as the other
+input (section 2.1). Cycle numbers in this document count rising edges of the
 clock named for the port.
 
 2 Ports
@@ -61,6 +64,11 @@ restarted clock. The restart waits for two falling edges of the selected PLL
 clock, so mem edge 3 is the fourth or the fifth rising edge of that PLL clock
 after ``mem_rst_n`` rises, depending on the phase of the rise. A pulse too
 short to stop ``mem_clk`` leaves mem edge 3 on the third PLL edge.
+
+Because ``mem_clk`` may stop before any edge reaches the registers, including
+at power-up, the five AXI handshake outputs are held low by the synchronized
+memory reset itself, from the assertion of ``mem_rst_n`` with no clock edge
+needed, until mem edge 3.
 
 2.2 CHI
 -------

@@ -81,6 +81,27 @@ module snb_axi_issue
   localparam int W_SLOTS  = 4;
 
   // ==========================================================================
+  // Handshake outputs held low by the reset itself
+  // ==========================================================================
+  // rst_n asserts at once with the reset pin, but the clock mux stops
+  // mem_clk through a reset, so a register with a synchronous reset may
+  // never see an edge before the reset ends and would show its power-up
+  // value. The five handshake outputs are therefore gated with rst_n. It
+  // releases on a mem_clk edge at which the registers behind it are still
+  // in reset, so the gate never passes a power-up value.
+  logic ar_valid_q;
+  logic aw_valid_q;
+  logic w_valid_q;
+  logic rready_q;
+  logic bready_q;
+
+  assign axi_arvalid = ar_valid_q && rst_n;
+  assign axi_awvalid = aw_valid_q && rst_n;
+  assign axi_wvalid  = w_valid_q && rst_n;
+  assign axi_rready  = rready_q && rst_n;
+  assign axi_bready  = bready_q && rst_n;
+
+  // ==========================================================================
   // Pin registers for R and B, ready held high out of reset
   // ==========================================================================
   logic                r_valid;
@@ -95,15 +116,15 @@ module snb_axi_issue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_rready <= 1'b0;
-      axi_bready <= 1'b0;
+      rready_q <= 1'b0;
+      bready_q <= 1'b0;
       r_valid <= 1'b0;
       b_valid <= 1'b0;
     end else begin
-      axi_rready <= 1'b1;
-      axi_bready <= 1'b1;
-      r_valid <= axi_rvalid && axi_rready;
-      b_valid <= axi_bvalid && axi_bready;
+      rready_q <= 1'b1;
+      bready_q <= 1'b1;
+      r_valid <= axi_rvalid && rready_q;
+      b_valid <= axi_bvalid && bready_q;
     end
   end
 
@@ -257,7 +278,7 @@ module snb_axi_issue
     .push      (issue_read),
     .push_data (addr_payload),
     .ready     (axi_arready),
-    .valid     (axi_arvalid),
+    .valid     (ar_valid_q),
     .data      (ar_data),
     .level     (ar_level)
   );
@@ -271,7 +292,7 @@ module snb_axi_issue
     .push      (issue_write),
     .push_data (addr_payload),
     .ready     (axi_awready),
-    .valid     (axi_awvalid),
+    .valid     (aw_valid_q),
     .data      (aw_data),
     .level     (aw_level)
   );
@@ -353,7 +374,7 @@ module snb_axi_issue
     .push      (w_meta_valid[2]),
     .push_data ({wb_rd_data, wb_rd_strb, wb_rd_poison, w_meta_last[2]}),
     .ready     (axi_wready),
-    .valid     (axi_wvalid),
+    .valid     (w_valid_q),
     .data      (w_data),
     .level     (w_level)
   );
@@ -479,7 +500,7 @@ module snb_axi_issue
   logic w_pending;
 
   assign w_pending = (w_job_count != 3'd0) || (w_meta_valid != 3'd0) || (w_level != 3'd0)
-                     || axi_wvalid;
+                     || w_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
