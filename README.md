@@ -60,16 +60,21 @@ The targets and the measured results are listed below.
 
 The RTL is frozen at commit c10253c (the clock mux's NAND gating). A later
 change to `rtl/` needs a reason from a report, a review or a failing test,
-named in its commit message.
+named in its commit message. Changes since the freeze:
+
+| Commit | Change | Reason |
+|---|---|---|
+| 7dd505e | The five AXI handshake outputs pass an AND gate with the synchronized memory reset | sign-off gatesim, run r16: every gate-level run of the synthesized netlist failed at power-up with `axi_arvalid` high at the second memory edge of the first memory reset |
 
 ## Open items
 
-- The sign-off gate-level runs of the synthesized netlist fail every test
-  at power-up (r16): `axi_arvalid` is high at the second memory edge of the
-  first memory reset. The AXI output registers reset synchronously on
-  `mem_clk`, which the clock mux stops during a memory reset, so a register
-  that powers up at 1 stays there until the reset ends. This needs an RTL
-  change, which is the first reason to reopen the frozen RTL.
+- The sign-off gate-level runs of the synthesized netlist failed every test
+  at power-up (r16): `axi_arvalid` was high at the second memory edge of the
+  first memory reset, because the clock mux stops `mem_clk` through a memory
+  reset and the AXI registers reset synchronously. Commit 7dd505e gates the
+  five handshake outputs with the synchronized reset; the 12 gate-level runs
+  of its synthesized netlist pass (`signoff run --only
+  lock,design,bench,gatesim`). Its routed netlist is not built yet.
 - No whole sign-off run has been made. The trial route (r14) was cut
   after two iterations of the detailed router, which took 16,081 markers
   down to 3,606 in 74 minutes at 12 threads. A full route will take several
