@@ -303,7 +303,10 @@ if {$mode eq "high"} {
 
   # Each pass moves every tap buffer outside the window, less 2 ps, one
   # size toward it: a smaller buffer delays its pin, a larger one speeds it.
-  for {set pass 0} {$pass < 6} {incr pass} {
+  # A pin still late behind the largest buffer has its tap moved, once, to
+  # the net one level nearer the root, at the middle size.
+  set raised {}
+  for {set pass 0} {$pass < 8} {incr pass} {
     sta::find_timing
     set changed 0
     foreach {domain cell} $root_cells {
@@ -315,6 +318,20 @@ if {$mode eq "high"} {
           incr size -1
         } elseif {$lead < $sram_lead_min + 2.0 && $size < [llength $tap_sizes] - 1} {
           incr size
+        } elseif {$lead < $sram_lead_min && ![dict exists $raised $iterm]} {
+          set input  [$buffer findITerm A]
+          set driver [[$input getNet] getFirstOutput]
+          if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            continue
+          }
+          set parent [[[$driver getInst] findITerm A] getNet]
+          if {$parent eq "NULL"} {
+            continue
+          }
+          $input disconnect
+          $input connect $parent
+          dict set raised $iterm 1
+          set size 3
         } else {
           continue
         }
@@ -346,6 +363,7 @@ if {$mode eq "high"} {
     }
   }
   puts "FIGURE sram_pins_outside_lead $outside"
+  puts "FIGURE sram_taps_raised [dict size $raised]"
   global_connect
   detailed_placement
   estimate_parasitics -placement

@@ -40,6 +40,19 @@ check_constrained high
 # ----------------------------------------------------------------------------
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
+# Every data input port gets a buffer of its own, so that no port pin meets
+# logic directly and the input's wire is driven by a known cell. The clock
+# inputs are left alone: their nets are held by dont_touch here, and the
+# clock stage builds their trees from the pins.
+set port_clocks {mesh_clk mem_pll_a mem_pll_b scan_clk}
+foreach clock_port $port_clocks {
+  set_dont_touch [get_nets $clock_port]
+}
+buffer_ports -inputs
+foreach clock_port $port_clocks {
+  unset_dont_touch [get_nets $clock_port]
+}
+
 estimate_parasitics -placement
 repair_design
 global_connect
