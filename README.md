@@ -36,7 +36,7 @@ The targets and the measured results are listed below.
 | Read throughput (workload, B 40, R 60) | <= 2.0 cycles per line | 2.000 | bench `workload` |
 | Write throughput (workload) | <= 2.0 cycles per line | 1.999 | bench `workload` |
 | Write throughput at B latency 63 | <= 2.0 cycles per line | **2.610, open** | bench `write_b63` |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | signoff mutants |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 (commit 7dd505e) | signoff mutants |
 | Coverage, lines / branches | 90% / 90% | 99.82% / 99.79% | signoff coverage |
 | One-cycle match and allocate | 1 `mesh_clk` cycle | assertion holds in every run | RTL assertion |
 | Completion to first data flit | <= 5 `mesh_clk` cycles | 4 cycles, assertion holds | RTL assertion |
@@ -108,7 +108,11 @@ named in its commit message. Changes since the freeze:
   already has bit 5 set), and the run term of the write-response push
   (redundant under legal stimulus). None of the four can be seen at the
   ports with the stimulus the interface allows, because ECC injection reaches
-  word 0 only.
+  word 0 only. Since commit 7dd505e the control draw has one survivor: the
+  read-buffer read enable of the read return stuck at 1
+  (`rtl/snb_rd_return.sv` line 365), which reads the register file in
+  cycles whose data nothing takes. The command's set-aside analysis for
+  unused reads did not decide it, and no test catches it.
 - No test injects an error into a poisoned write-buffer word, so the rule of
   interface section 5.4 for that case (Comp with DERR) is not checked.
 - CI takes about 35 to 45 minutes, over the 20 minutes aimed at.
