@@ -6,7 +6,10 @@
 # ECO_CORNERS names the corners loaded in this session. Setup and slew are
 # repaired when SS is loaded, hold when FF is. A hold session loads FF
 # alone, so that the fast view carries only fast delays.
-set corners [split [env_or ECO_CORNERS SS+FF] +]
+set corners {SS FF}
+if {[info exists ::env(ECO_CORNERS)]} {
+  set corners [split $::env(ECO_CORNERS) +]
+}
 source flow/snb/setup.tcl
 
 set mode      [env_or MODE high]
@@ -31,9 +34,17 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Extracted parasitics of the routed design, one file a corner. The kit has
 # one set of extraction rules, so both corners default to the same file.
-foreach corner $corners {
-  read_spef -corner $corner $spef_in
+# With one corner loaded the timer has no corner names
+proc read_view_spef {path} {
+  if {[llength $::corners] > 1} {
+    foreach corner $::corners {
+      read_spef -corner $corner $path
+    }
+  } else {
+    read_spef $path
+  }
 }
+read_view_spef $spef_in
 
 puts "eco: $mode $corners before"
 report_worst_slack -max
@@ -148,9 +159,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef [file rootname $output].spef
 
-foreach corner $corners {
-  read_spef -corner $corner [file rootname $output].spef
-}
+read_view_spef [file rootname $output].spef
 puts "eco: $mode $corners after"
 report_worst_slack -max
 report_worst_slack -min
