@@ -41,14 +41,18 @@ entry that says "not run yet" has no covering run so far.
      data, and the TX link stays up                      register. TX link follows RX        passed
 8    SRAM drop in the east arm reaches 5.6%    high      16 um pads on a 40 um pitch, at     Early drop estimate on the floorplan (run
      against 3%                                          most two SRAMs per 40 um cell,      r12): 0.58% on VDD and 0.84% on VSS at TT.
-                                                         write headers out of the arm        Sign-off ir on the routed r16 database did
-                                                                                             not run (netlist name clash), so it is open
+                                                         write headers out of the arm        Sign-off ir on the routed r17 database
+                                                                                             with the bump feed: 1.83% on VDD and 1.69%
+                                                                                             on VSS: passed
 9    B latency counted from the request hides  medium    B latency is the AXI figure. Bound  Testbench run write_b63: figure
      20 ns of the block's own time                       of 44 ns derived, gap kept open     write_cycles_per_line_b63 = 2.610, open
 10   Completion storage to the mesh side is    medium    0.8 ns max delay and no hold check  Sign-off early run (sdc, constrained,
-     timed as synchronous                                on crossing paths, with reasons     exceptions) in every mode: passed. Full
-                                                                                             timing on a routed database not run yet (r16
-                                                                                             stopped before it)
+     timed as synchronous                                on crossing paths, with reasons     exceptions) in every mode: passed. Whole
+                                                                                             sign-off run on the routed r17 database:
+                                                                                             sdc, constrained, exceptions and crossings
+                                                                                             passed in every mode; in high and low mode
+                                                                                             no slack miss ends at a crossing (misses end
+                                                                                             in the mesh request path and at input ports)
 11   Configuration has no data path, and a     medium    Window data taken on the mesh       Testbench run config, check review row 11:
      read-back waits forever                             side, reads through the return      passed
                                                          arbiter
@@ -64,18 +68,22 @@ entry that says "not run yet" has no covering run so far.
 16   Mux flops on the unselected PLL are       medium    Both PLL clocks defined in high     Sign-off early run in every mode, no
      unconstrained                                       and low                             unconstrained endpoint: passed. Each clock
                                                                                              stage in every mode (r13, r15): no
-                                                                                             unconstrained endpoint. Full sign-off timing
-                                                                                             not run yet
+                                                                                             unconstrained endpoint. Whole sign-off run
+                                                                                             on the routed r17 database: constrained
+                                                                                             passed in every mode; the clocks check
+                                                                                             fails because the PLL clocks reach four mux
+                                                                                             flops with no buffer between (open)
 17   Asynchronous reset of the mux enables     medium    Reset through a falling-edge        Clock mux netlist simulation (tests/clk_mux)
      can cut a pulse                                     synchronizer                        with resets and switches at swept phases and
                                                                                              the delays of the database: 400 switches, no
                                                                                              glitch. Narrowest pulse 463.4 ps on the routed
-                                                                                             r16 database (AND and OR gates) and 468.3 ps
-                                                                                             with the NAND gates of r15: open against 469 ps
+                                                                                             r16 database (AND and OR gates) and 468.4 ps
+                                                                                             with the NAND gates on the routed r17
+                                                                                             database: open against 469 ps
 18   A double-bit read error gives Poison      low       Poisoned word leaves as zero data   Testbench run errors, check review row 18:
      with mismatched DataCheck                           with matching DataCheck             passed
 19   Leaving scan mode with resets released    low       Both resets asserted across scan    Scan shift simulation on the routed netlist
-     starts from the shifted state                       exit (integration)                  (run r16): 16 chains passed. Four-state
+     starts from the shifted state                       exit (integration)                  (run r17): 16 chains passed. Four-state
                                                                                              reset simulation (tests/xprop): 18 passed
 20   Strict read priority starves a write      high      A ready write waits only for reads  Testbench run same_line, write behind a
      forever under a read stream                         ready by its own ready cycle        waiting read stream: passed. Murphi pipeline

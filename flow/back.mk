@@ -74,7 +74,10 @@ $(BACK_FINISH)/snb.odb: $(SNB_BUILD)/route.odb flow/snb/finish.tcl $(BACK_SETUP)
 # the session that loads SS, hold in a session that loads FF alone, in each
 # mode whose clocks differ (low mode shares the trees and the hold paths of
 # high mode; shift has its own). The last step's views become final/.
-ECO_STEPS ?= high:SS high:FF shift:FF
+# The default is no step: the first trial (run r17) routed the whole design
+# again, and the guide trim of eco.tcl that stops this is not yet proven.
+# Example: ECO_STEPS="high:SS high:FF shift:FF".
+ECO_STEPS ?=
 
 eco: $(BACK_FINAL)/snb.odb
 final: $(BACK_FINAL)/snb.odb

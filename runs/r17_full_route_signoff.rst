@@ -95,6 +95,27 @@ The command's summary lines::
     FAIL  drc          3 of 4 items passed, 3565 s
             fail rule/M6.W.2: 954 of 'Max. vertical width of M6 : 640nm' at (40.45, 114.86) in snb, ...; stock blocks have none
     PASS  mutants      2 of 2 items passed, 3768 s
+    FAIL  rtl          3 of 6 items passed, 5208 s
+            fail outputs: 57 of 956 outputs differ from the RTL: axi_arlock, axi_awlock, axi_rready, axi_arlen[1], axi_arlen[2] and 52 more
+            fail registers: 1545 of 14654 registers' next states differ from the RTL: axi_araddr[0], ...
+            fail macros: 215 of 2162 macro inputs differ from the RTL: u_req_fifo.u_ram_lo.u_ram/wdata_in[0], ...
+    PASS  exceptions   3 of 3 items passed, 6675 s
+    PASS  constrained  26 of 26 items passed, 6676 s
+    FAIL  clocks       18 of 21 items passed, 6676 s
+            fail tree/high: mem_pll_a, mem_pll_b: drives 2 registers with no tree between
+    PASS  sdc          35 of 35 items passed, 6681 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        2 of 3 items passed, 0 s
+            fail bench_write_cycles_per_line_b63: 2.61 (at most 2) [open: ...]
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL snb (not signed off): 19 passed; failed: rtl, routing, drc, lvs, slack, clocks, electrical; open: gatesim, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures that passed: static IR drop 1.83% on VDD (12.8 mV at the request
+FIFO's low macro) and 1.69% on VSS against 3%, with the bump feed of
+``power.sources``; power 186 mW on the workload at TT in high mode; port
+skew at most 22.5 ps on ``mem_clk`` and 12.7 ps on ``mesh_clk``; clock pin
+slew at most 33.6 ps at TT; worst pin capacitance 18.3 fF against 23.0 fF.
 
 Slack also lists hold misses of 2 to 3 endpoints at SS and TT in every mode
 (worst -8.6 ps, ``axi_rdata[32]``), and low mode reads the same setup and
@@ -127,6 +148,39 @@ Diagnosis
   fix is a via stack no taller than 640 nm on M6 (fewer cut rows in the
   M5 to M8 connection, or a second, narrower connection layer), which
   changes the floorplan stage and so the whole flow.
+
+- clocks tree: the four flops of the clock mux that the PLL clocks drive
+  directly (``a_stage1``, ``en_a``, ``b_stage1``, ``en_b``) have no clock
+  buffer between the PLL pin and their clock pins. The mux's gates are on
+  the pins by design; the flops are not, and a buffer of their own on each
+  PLL clock would give them a tree.
+- rtl: the comparison with the RTL left 1,135 registers of the RTL
+  unmatched (``axi_wdata`` 256, ``out_store`` 186, ``head_flit`` 127 and
+  more) and 387 with no partner, so the next-state proofs of their readers
+  fail, among them constant outputs such as ``axi_arlock``. The equivalence
+  of the final netlist with the synthesized one passes (equiv, 6 of 6) and
+  the gate-level runs of the routed netlist pass, so this points at register
+  matching across synthesis rather than at the layout. The command's help
+  says that proofs go better when flip-flops keep their names through
+  synthesis; ``flow/synth.tcl`` does not yet do so. Not diagnosed further.
+
+Own checks
+----------
+
+``make own`` on the same database (``build/snb/own``)::
+
+    own: scan_shift PASS 16 chains, longest 915 flops
+    own: xprop PASS 18 passed, 0 failed
+    own: clock_tree FAIL insertion mesh_clk 268.7 ps, mem_clk 283.7 ps, skew 84.5 ps, 6 of 6 reports
+    own: slvt_share PASS 1.11%
+    own: l_utilization PASS 58.2%
+    own: clk_mux FAIL narrowest pulse 468.4 ps, switch 5118.3 ps
+    own: 4 passed, 2 failed
+
+The clock report at SS gives ``mesh_clk`` skew 79.7 ps and ``mem_clk`` skew
+84.5 ps (81.3 ps at FF) with the SRAM pins included; insertion is at most
+337.8 ps on ``mesh_clk`` (shift mode) and 322.3 ps on ``mem_clk``, within
+350 and 400 ps.
 
 Records
 -------

@@ -115,6 +115,23 @@ puts "FIGURE eco_changed_cells $changed"
 
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
+# A session that starts from a database has no routes of its own, so the
+# global router has just given every net a guide, and the detailed router
+# routes every net that has one. Only the nets that lost their wires keep
+# their guides, so that every other net stays as it was routed.
+set guided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+  } else {
+    incr guided
+  }
+}
+puts "FIGURE eco_rerouted_nets $guided"
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------

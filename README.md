@@ -11,22 +11,27 @@ and the conditions on the neighbours in [doc/integration.rst](doc/integration.rs
 
 ![snb after routing](doc/images/snb_route.png)
 
-The picture shows the L after the trial route (run r16, commit 150c19a,
-fill left out): the read-buffer row in the west body, the read-header and
+The picture shows the L after the full route of run r17 (the r15 database
+of the frozen RTL, commit c10253c; fill left out): the read-buffer row in the west body, the read-header and
 request-FIFO macros at the inner corner, the write buffers along the east
 arm, CHI pins on the north edge and AXI pins on the notch.
 
 ## Status
 
 The block is **not signed off**. The RTL, its testbench, the protocol models
-and the flow through global routing are complete at full size, and the RTL
-is frozen (below). A first GDS was made from a trial route of the RTL
-before the freeze, cut after two detailed-route iterations with 3,606
-router markers (r14, r16). A sign-off run on it stopped before its verdict,
-so no whole sign-off run has been made yet. The function figures below come from commit b018415 and the bench
-run of commit c10253c (`signoff run signoff/snb.toml --only
-lock,design,bench`), and the layout figures from the run named in each row
-(records in `runs/`).
+and the flow to GDS are complete at full size, and the RTL is frozen
+(below). The frozen RTL was routed to zero router markers and signed off as
+a whole for the first time in run r17: `SIGNOFF FAIL`, with 19 checks
+passed and rtl, routing, drc, lvs, slack, clocks and electrical failed
+(routing and lvs only on pending rows left from the trial route), and
+gatesim and goals open. `runs/signoff.csv` holds that run's figures. Every
+failing item is in `signoff/pending` with its figure and in the open items
+below. The fixes since r17 (the AXI reset gating, port buffers, SRAM taps,
+power via stacks) are built through global routing in run r18 and are not
+yet signed off. The function figures below come from commit b018415, the
+bench runs of commits c10253c and 7dd505e (`signoff run signoff/snb.toml
+--only lock,design,bench,coverage,mutants`), and the layout figures from
+the run named in each row (records in `runs/`).
 
 The targets and the measured results are listed below.
 
@@ -40,21 +45,26 @@ The targets and the measured results are listed below.
 | Coverage, lines / branches | 90% / 90% | 99.82% / 99.79% | signoff coverage |
 | One-cycle match and allocate | 1 `mesh_clk` cycle | assertion holds in every run | RTL assertion |
 | Completion to first data flit | <= 5 `mesh_clk` cycles | 4 cycles, assertion holds | RTL assertion |
-| Mux narrowest pulse / switch time | >= 469 ps / <= 7.5 ns | **468.3 ps, open** / 5.12 ns with the r15 database delays at SS (placement parasitics); 469.0 ps / 4.74 ns zero-delay | `tests/clk_mux` |
-| No unknown control output after reset | none | none (18 passed) | `tests/xprop` |
-| Placed instances | about 48,000 planned | 80,944 | r15 |
-| Starting utilization | 52% | 51.4% of the L core, 55.4% placed | r15 |
-| Setup at SS after placement, high / low | within about 5% of the period | +30.9 / +48.5 ps | r15 |
-| SLVT share | <= 25% | 1.06% of 84,865 cells after routing | r16 |
-| Utilization of the L after routing | none given | 59.0% | r16 |
-| Static IR drop per rail | <= 3% | 0.58% VDD, 0.84% VSS (early estimate at TT; sign-off ir not run) | r12 |
-| Clock insertion, `mesh_clk` / `mem_clk` | <= 350 / 400 ps | 320.6 / 362.7 ps at SS, routed (old tree); 273.4 / 298.8 ps with the SRAM tap buffers at the tree stage | r16, r15 |
-| Skew per domain, SRAM pins included | <= 80 ps | **136.0 / 166.8 ps at SS, routed (old tree), open**; 73.3 / 92.6 ps with the SRAM tap buffers at the tree stage | r16, r15 |
-| SRAM clock pins 40 to 60 ps ahead | all 32 | **23 of 32** (tree stage) | r15 |
-| Hold at SS and FF, all modes | met | met after each repair session (tree stage); not yet timed on the routed design | r13, r15 |
-| Global route overflow | 0 | 0, setup 0.0 ps and hold +0.9 ps after repair | r15 |
-| Detailed route markers | 0 | **3,606 after a two-iteration trial, open** | r14 |
-| Sign-off run, all checks | SIGNOFF PASS | **no verdict yet**: the run on r16 passed size, design, placement, grid, bench and coverage, failed lvs (89 shorts of the cut route), could not read the netlist for crossings, equiv, power and ir (a name clash, since fixed in the flow), and failed gatesim at power-up (open); timing on the trial route: setup -44.4 ps at SS, hold -9.8 ps at FF, 5 slew pins over, 51 AXI inputs without a port buffer | r16 |
+| Mux narrowest pulse / switch time | >= 469 ps / <= 7.5 ns | **468.4 ps, open** / 5.12 ns with the routed delays at SS; 469.0 ps / 4.74 ns zero-delay | r17, `tests/clk_mux` |
+| No unknown control output after reset | none | none (18 passed) | r17, `tests/xprop` |
+| Scan shift through 16 chains | all pass | 16 chains, longest 915 flops | r17 |
+| Placed instances | about 48,000 planned | 80,944 (r15); 82,016 with a buffer at every data input (r18) | r15, r18 |
+| Starting utilization | 52% | 51.4% of the L core, 55.4% placed (r15); 51.5% and 55.8% (r18) | r15, r18 |
+| Setup at SS after placement, high / low | within about 5% of the period | +30.9 / +48.5 ps (r15); +37.0 / +37.0 ps (r18) | r15, r18 |
+| SLVT share | <= 25% | 1.11% after routing | r17 |
+| Utilization of the L after routing | none given | 58.2% | r17 |
+| Static IR drop per rail | <= 3% | 1.83% VDD, 1.69% VSS (sign-off ir, bump feed) | r17 |
+| Clock insertion, `mesh_clk` / `mem_clk` | <= 350 / 400 ps | at most 337.8 / 322.3 ps at SS over the three modes, routed | r17 |
+| Skew per domain, SRAM pins included | <= 80 ps | 79.7 ps on `mesh_clk`; **84.5 ps on `mem_clk`, open** (SS, routed); 81.3 ps at FF | r17 |
+| SRAM clock pins 40 to 60 ps ahead | all 32 | **23 of 32** at the tree stage (r15); 28 of 32, all within 36.7 to 61.8 ps, with taps moved up (r18) | r15, r18 |
+| Setup at SS, routed, all modes | met | **-44.3 ps in high and low, 43 endpoints, open** | r17 |
+| Hold at SS, TT and FF, routed, all modes | met | **-9.4 ps worst, 18 endpoints at FF, open** | r17 |
+| Slew at every corner | <= 320 ps | **347.8 ps, 56 pins at SS, open** | r17 |
+| Global route overflow | 0 | 0 | r15, r18 |
+| Detailed route markers | 0 | 0 after 7 iterations (6,353 s at 10 threads) | r17 |
+| DRC | no class beyond a stock block's | **954 M6.W.2 markers (power via pads), open** | r17 |
+| LVS | clean | clean (only its stale pending row failed) | r17 |
+| Sign-off run, all checks | SIGNOFF PASS | **SIGNOFF FAIL**: 19 passed; failed rtl, routing, drc, lvs, slack, clocks, electrical; open gatesim, goals | r17 |
 
 ## RTL freeze
 
@@ -68,33 +78,62 @@ named in its commit message. Changes since the freeze:
 
 ## Open items
 
-- The sign-off gate-level runs of the synthesized netlist failed every test
-  at power-up (r16): `axi_arvalid` was high at the second memory edge of the
-  first memory reset, because the clock mux stops `mem_clk` through a memory
-  reset and the AXI registers reset synchronously. Commit 7dd505e gates the
-  five handshake outputs with the synchronized reset; the 12 gate-level runs
-  of its synthesized netlist pass (`signoff run --only
-  lock,design,bench,gatesim`). Its routed netlist is not built yet.
-- No whole sign-off run has been made. The trial route (r14) was cut
-  after two iterations of the detailed router, which took 16,081 markers
-  down to 3,606 in 74 minutes at 12 threads. A full route will take several
-  more iterations. The frozen RTL (r15) is routed globally and waits for
-  detailed routing.
+The first whole sign-off run (r17, on the frozen RTL before commit 7dd505e)
+leaves these items, each also in `signoff/pending`:
+
+- slack and electrical: setup misses by 44.3 ps at SS in high and low (43
+  endpoints) and 56 pins exceed the 320 ps slew limit (worst 347.8 ps). Both
+  come from one net: `u_req_sched.s1_id[1]` fans out through two placement
+  buffers in series to 123 loads, and its far pins see 347.8 ps at SS. The
+  repairs at placement and global route, on estimated wires, kept it under
+  the limit. Hold misses by at most 9.4 ps at input ports (18 endpoints at
+  FF). Thirty-two AXI inputs meet logic without a port buffer; commit
+  d974a16 buffers every data input (751 buffers at placement).
+- The timing ECO on the routed database (`make final`, `ECO_STEPS`) is not
+  yet usable: a session that starts from a database gave every net a
+  global-route guide, and the detailed router began to route the whole
+  design again (r17). `eco.tcl` now keeps guides only on the nets of changed
+  cells (258 in the first step); that version has not reached the detailed
+  router yet, so `ECO_STEPS` is empty by default and `make final` copies the
+  finish stage's views, as in r17.
+- drc: 954 markers of M6.W.2 (M6 at most 640 nm tall) in the windows drawn.
+  They are the 1,174 nm M6 pads of the M5 to M8 power via stacks. Commit
+  eee9001 limits those stacks to four cut rows, which gives 294 nm pads
+  and an early drop of 0.83% on VDD and 0.97% on VSS on the floorplan; it is
+  not yet routed.
+- clocks: `mem_pll_a` and `mem_pll_b` each reach two clock mux flops with no
+  clock buffer between, in every mode.
+- rtl: the comparison of the routed netlist with the RTL fails (57 outputs,
+  1,545 registers, 215 macro inputs), with 1,135 RTL registers unmatched.
+  The comparison with the synthesized netlist (equiv) passes and the
+  gate-level runs of the routed netlist pass, so register matching across
+  synthesis is the suspect; it is not diagnosed further.
+- gatesim: the synthesized netlist of the r17 RTL fails at power-up, as in
+  r16 (`axi_arvalid` high at the second memory edge of the first memory
+  reset, because the clock mux stops `mem_clk` through a memory reset and the
+  AXI registers reset synchronously). Commit 7dd505e gates the five
+  handshake outputs with the synchronized reset; the 12 gate-level runs of
+  its synthesized netlist pass. Its routed netlist is not signed off.
+- routing and lvs failed only on their pending rows from the trial route,
+  which are removed: the r17 route has no marker and no short.
 - The write rate at a B latency of 63 cycles is 2.610 cycles per line.
   A DBID is busy from its DBIDResp to its Comp, 81.3 ns at that latency,
   and 32 DBIDs carry a line every two cycles only below 64 ns. Write-staging
   entries alone cannot close it. It needs more DBIDs than trackers, which
   changes the interface (specification section 8.2).
-- The clock mux's narrowest output pulse is 468.3 ps at SS with the delays
-  of the r15 database, against 469 ps. mem_pll_a's half period is exactly
+- The clock mux's narrowest output pulse is 468.4 ps at SS with the routed
+  delays of r17, against 469 ps. mem_pll_a's half period is exactly
   469 ps, so any difference between the rise and fall delays of the path
   shortens one phase. The NAND gating of the frozen RTL keeps that
   difference under 2 ps (AND and OR gates gave 5 to 16 ps). No glitch was
   seen in 400 switches at swept phases.
-- The `mem_clk` skew is 92.6 ps at the tree stage, against 80 ps. Four read
-  buffer `wclk` taps end at the largest tap buffer 12 to 15 ps late and need
-  a tap one level higher. Nine of 32 SRAM clock pins lie outside the 40 to
-  60 ps lead.
+- The `mem_clk` skew is 84.5 ps at SS on the routed r17 database (81.3 ps
+  at FF), against 80 ps; `mesh_clk` meets it at 79.7 ps. In the r15 tree,
+  which r17 routed, four read buffer `wclk` taps ended 12 to 15 ps late
+  behind the largest tap buffer.
+  The clock stage now moves such a tap one level up the tree (10 taps in
+  r18), which leaves 4 of 32 SRAM pins just outside the 40 to 60 ps lead
+  (36.7 to 61.8 ps); its routed skew is not measured yet.
 - The `reset_mem` testbench run holds every R response while it expects every
   write's AW. A write whose 20-bit folded line tag equals an open read's tag then
   waits for ever, which the specification allows. The bench's addresses avoid
@@ -139,7 +178,7 @@ about 45 minutes on 15 cores.
 | `make model` | Both Murphi models (Rumur); not part of CI |
 | `make unit`, `make clk-mux` | SEC-DED unit test, clock mux netlist simulation |
 | `make cts`, `make grt`, `make route`, `make finish` | Clock trees and repair in each mode, global route with repair, detailed route, fill and views of the routed design in `build/snb/finish` |
-| `make final` (or `make eco`), `make gds` | Timing ECO steps on the routed database (`ECO_STEPS`, default `high:SS high:FF shift:FF`: setup and slew with SS loaded, hold with FF alone), whose last step gives `build/snb/final`, then its GDS |
+| `make final` (or `make eco`), `make gds` | Timing ECO steps on the routed database (`ECO_STEPS`, for example `high:SS high:FF shift:FF`: setup and slew with SS loaded, hold with FF alone; empty by default, see the open items), whose last step gives `build/snb/final`, then its GDS |
 | `make clock_report` | Insertion and skew per domain from the final database, every mode at SS and FF |
 | `make signoff` | Builds snb from synthesis to GDS, runs `signoff run signoff/snb.toml --record` into `build/signoff_full`, then the own checks; fails if either fails |
 | `make own` | The own checks alone on `build/snb/final`: scan shift, four-state reset simulation, clock tree report, SLVT share, utilization of the L, clock mux with routed delays |
