@@ -195,6 +195,20 @@ if {$mode eq "high"} {
     -buffer_cell $trunk_buffer -buffer_name mesh_trunk -net_name mesh_trunk_clock \
     -location [list [microns $trunk_x] [microns [expr {$trunk_y - [dbu $row_height]}]]]
 
+  # The four enable flops of the clock mux sat on the PLL clock pins with no
+  # buffer between, which the sign-off clocks check refuses (run r17). Each
+  # PLL clock now reaches its two flops through a buffer of its own beside
+  # them. The NAND gate keeps the pin, so the output pulse does not change;
+  # the flops' later clock only moves their enables further past the
+  # falling edge.
+  foreach {pll stage enable} {mem_pll_a a_stage1_reg en_a_reg mem_pll_b b_stage1_reg en_b_reg} {
+    set loads [list [sta::find_pin u_mem_clk_mux.$stage/CLK] [sta::find_pin u_mem_clk_mux.$enable/CLK]]
+    lassign [[$block findInst u_mem_clk_mux.$enable] getLocation] flop_x flop_y
+    insert_buffer -net $pll -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_SL \
+      -buffer_name ${pll}_mux_flops -net_name ${pll}_mux_flops_clock \
+      -location [list [microns $flop_x] [microns $flop_y]]
+  }
+
   detailed_placement
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
