@@ -8,7 +8,7 @@ r11 are timed after the tree with propagated clocks, r11 with global-route
 parasitics; their hold column is the worst mode and corner (shift at FF in r10).
 From r13 on, slack is read after the repair of the stage. A (GR) marks slack
 at global-route parasitics, and the DRC column of r14 counts router markers after two iterations.
-r17 gives the sign-off command's own slack (SS for setup, the worst corner and
+r17 and r18 give the sign-off command's own slack (SS for setup, the worst corner and
 mode for hold) on the extracted routed design, and router markers in the DRC
 column.
 
@@ -30,4 +30,5 @@ r14       150c19a (r13 db)   detail route  +0.45 (GR)  0.00 (GR)  -0.01   0     
 r15       f9b8af2            global route  0.0 (GR)    0.00 (GR)  +0.93   0         n/a     80,944 placed    r15_cts_taps.rst
 r16       150c19a (r14 db)   GDS           n/a         n/a        n/a     0         3,606   84,865 cells     r16_first_gds.rst
 r17       c10253c (r15 db)   sign-off      -44.3       -0.39      -9.4    0         0       about 87,200     r17_full_route_signoff.rst
+r18       7dd505e, d974a16   sign-off      -29.1       -0.74      -13.9   0         0       82,016 placed    r18_rebuild_fixes.rst
 ========  =================  ============  ==========  =========  ======  ========  ======  ===============  ===================================

@@ -97,3 +97,51 @@ at 20% after 8 min 47 s with 24 GB in use at 4 threads, and was stopped to
 keep memory for the sign-off of this run. An ECO step therefore costs about
 an hour at 4 threads as it stands; the router's iteration count and thread
 count for the ECO are the next things to settle.
+
+Finish and sign-off of the checks that matter here
+--------------------------------------------------
+
+``make gds`` with no ECO step, then ``signoff run signoff/snb.toml --only
+lock,design,bench,gatesim,equiv,lvs,parasitics,corners,electrical,slack -j
+8`` (the whole run of r17 took almost two hours; rtl, mutants, drc, routing
+and the audits were left out for time)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        18 of 18 items passed, 98 s
+    PASS  design       14 of 14 items passed, 99 s
+    PASS  equiv        6 of 6 items passed, 189 s
+    FAIL  gatesim      24 of 25 items passed, 370 s
+            fail pending/*: nothing fails under the pending row snb:gatesim: remove the row
+    PASS  lvs          7 of 7 items passed, 421 s
+    PASS  parasitics   3 of 3 items passed, 582 s
+    OPEN  electrical   9 of 19 items passed, 583 s
+            fail slew/high/SS: 159 pins over; worst _087125_/B 0.3913 ns (at most 0.32), ...
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: mem_pll_a, mem_pll_b
+    OPEN  slack        71 of 78 items passed, 587 s
+            fail setup/high/SS: -0.029133 ns (at least 0), u_mesh_ctrl.u_req_sched.s1_id[1]_reg/QN to u_req_fifo.u_ram_lo.u_ram/wdata_in[34]; 64 of 29793 endpoints miss, by 0.7376 ns in all
+            fail hold/high/FF: -0.00264 ns (at least 0), axi_rdata[6] to u_axi_issue.r_data[6]_reg/D; 6 of 29759 endpoints miss, by 0.00925 ns in all
+            fail hold/shift/FF: -0.01388 ns (at least 0), u_req_fifo.wr_gray[1]_reg/QN to u_req_fifo.u_sync_wr_ptr.stage1[1]_reg/D; 11 of 29789 endpoints miss, by 0.08522 ns in all
+            fail removal/shift/FF: -0.010256 ns (at least 0), mem_rst_n to u_mem_reset_sync.stage1_reg/RESETN; 2 of 4 endpoints miss, by 0.02006 ns in all
+    PASS  corners      14 of 14 items passed, 587 s
+
+What it shows:
+
+- gatesim: all 24 gate-level runs pass, 12 on the synthesized and 12 on the
+  routed netlist, from three random starts and from all ones. The AXI reset
+  gating of commit 7dd505e closes the power-up failure of r16 and r17.
+- equiv and lvs pass on the routed netlist of the changed RTL.
+- port_buffers: every data input now meets a buffer. Only the two PLL clock
+  pins meet the clock mux's NAND gates directly, which the mux is drawn to
+  do; a buffer there would add its rise and fall difference to the
+  narrowest output pulse.
+- Slew is worse than in r17: 159 pins at SS, worst 391.3 ps, at the 113
+  loads of ``place4309``, a ``BUFx10`` from the placement repair. As in r17,
+  a high-fanout net that the repairs on estimated wires kept within 320 ps
+  exceeds it on the routed wires. The margins now in ``route.tcl`` (commit
+  fc43977) act on this; no limit on fanout is set in the SDC.
+- Setup misses by 29.1 ps (64 endpoints in high, 48 in low) on the same
+  ``s1_id`` path as r17. Hold at FF in high and low is down to -2.6 ps at 6
+  AXI input endpoints, which now have port buffers. Shift mode misses hold
+  by up to 13.9 ps at FF on the request FIFO's write-pointer synchronizer
+  and removal by 10.3 ps on ``mem_rst_n`` into the memory reset
+  synchronizer, whose pin now has a port buffer.

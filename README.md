@@ -26,9 +26,12 @@ passed and rtl, routing, drc, lvs, slack, clocks and electrical failed
 (routing and lvs only on pending rows left from the trial route), and
 gatesim and goals open. `runs/signoff.csv` holds that run's figures. Every
 failing item is in `signoff/pending` with its figure and in the open items
-below. The fixes since r17 (the AXI reset gating, port buffers, SRAM taps,
-power via stacks) are built through global routing in run r18 and are not
-yet signed off. The function figures below come from commit b018415, the
+below. The rebuild with the AXI reset gating, port buffers and raised SRAM
+taps (run r18, commit d974a16) was routed to zero markers and passed
+gatesim (all 24 gate-level runs), equiv and lvs in a partial sign-off run,
+with slack and electrical still open; the other checks were not run on it.
+The power via stacks (commit eee9001) and the repair margins and mux clock
+buffer (commit fc43977) are in the flow but not yet built. The function figures below come from commit b018415, the
 bench runs of commits c10253c and 7dd505e (`signoff run signoff/snb.toml
 --only lock,design,bench,coverage,mutants`), and the layout figures from
 the run named in each row (records in `runs/`).
@@ -57,14 +60,16 @@ The targets and the measured results are listed below.
 | Clock insertion, `mesh_clk` / `mem_clk` | <= 350 / 400 ps | at most 337.8 / 322.3 ps at SS over the three modes, routed | r17 |
 | Skew per domain, SRAM pins included | <= 80 ps | 79.7 ps on `mesh_clk`; **84.5 ps on `mem_clk`, open** (SS, routed); 81.3 ps at FF | r17 |
 | SRAM clock pins 40 to 60 ps ahead | all 32 | **23 of 32** at the tree stage (r15); 28 of 32, all within 36.7 to 61.8 ps, with taps moved up (r18) | r15, r18 |
-| Setup at SS, routed, all modes | met | **-44.3 ps in high and low, 43 endpoints, open** | r17 |
-| Hold at SS, TT and FF, routed, all modes | met | **-9.4 ps worst, 18 endpoints at FF, open** | r17 |
-| Slew at every corner | <= 320 ps | **347.8 ps, 56 pins at SS, open** | r17 |
+| Setup at SS, routed, all modes | met | **-44.3 ps in high and low, 43 endpoints (r17); -29.1 ps, 64 endpoints (r18), open** | r17, r18 |
+| Hold at SS, TT and FF, routed, all modes | met | **-9.4 ps worst, 18 endpoints at FF (r17); -2.6 ps in high and low, -13.9 ps in shift at FF (r18), open** | r17, r18 |
+| Recovery and removal | met | **-10.3 ps removal at FF in shift on `mem_rst_n` (r18), open**; met in r17 | r17, r18 |
+| Slew at every corner | <= 320 ps | **347.8 ps, 56 pins at SS (r17); 391.3 ps, 159 pins (r18), open** | r17, r18 |
+| Gate-level runs, synthesized and routed netlists | all pass | 24 of 24 (r18); the r17 RTL failed all 12 of its synthesized netlist at power-up | r17, r18 |
 | Global route overflow | 0 | 0 | r15, r18 |
-| Detailed route markers | 0 | 0 after 7 iterations (6,353 s at 10 threads) | r17 |
+| Detailed route markers | 0 | 0 after 7 iterations (6,353 s at 10 threads, r17); 0 after 8 (8,998 s at 8 threads, r18) | r17, r18 |
 | DRC | no class beyond a stock block's | **954 M6.W.2 markers (power via pads), open** | r17 |
-| LVS | clean | clean (only its stale pending row failed) | r17 |
-| Sign-off run, all checks | SIGNOFF PASS | **SIGNOFF FAIL**: 19 passed; failed rtl, routing, drc, lvs, slack, clocks, electrical; open gatesim, goals | r17 |
+| LVS | clean | clean (r17: only its stale pending row failed; r18: passed) | r17, r18 |
+| Sign-off run, all checks | SIGNOFF PASS | **SIGNOFF FAIL** (r17, whole run): 19 passed; failed rtl, routing, drc, lvs, slack, clocks, electrical; open gatesim, goals. r18, ten checks only: passed lock, design, bench, equiv, lvs, parasitics, corners; gatesim failed only on its stale pending row; slack and electrical open | r17, r18 |
 
 ## RTL freeze
 
@@ -81,14 +86,24 @@ named in its commit message. Changes since the freeze:
 The first whole sign-off run (r17, on the frozen RTL before commit 7dd505e)
 leaves these items, each also in `signoff/pending`:
 
-- slack and electrical: setup misses by 44.3 ps at SS in high and low (43
-  endpoints) and 56 pins exceed the 320 ps slew limit (worst 347.8 ps). Both
-  come from one net: `u_req_sched.s1_id[1]` fans out through two placement
-  buffers in series to 123 loads, and its far pins see 347.8 ps at SS. The
-  repairs at placement and global route, on estimated wires, kept it under
-  the limit. Hold misses by at most 9.4 ps at input ports (18 endpoints at
-  FF). Thirty-two AXI inputs meet logic without a port buffer; commit
-  d974a16 buffers every data input (751 buffers at placement).
+- slack and electrical: in r17 setup misses by 44.3 ps at SS in high and
+  low (43 endpoints) and 56 pins exceed the 320 ps slew limit (worst 347.8
+  ps). Both come from one net: `u_req_sched.s1_id[1]` fans out through two
+  placement buffers in series to 123 loads, and its far pins see 347.8 ps at
+  SS. The repairs at placement and global route, on estimated wires, kept it
+  under the limit. In r18 the same path misses by 29.1 ps and 159 pins
+  exceed the slew limit (worst 391.3 ps, the 113 loads of one placement
+  buffer). Commit fc43977 adds slew and capacitance margins to the
+  global-route repair (not yet run); a fanout limit in the SDC is the next
+  step if margins are not enough. Hold: r17 missed by up to 9.4 ps at input
+  ports; with port buffers (r18) high and low miss by 2.6 ps at 6 AXI inputs,
+  and shift misses by 13.9 ps at FF on the request FIFO's write-pointer
+  synchronizer and by 10.3 ps of removal on `mem_rst_n`. The hold margin of
+  the global-route repair is now 15 ps (commit fc43977, not yet run).
+- port_buffers (r18): every data input meets a buffer; `mem_pll_a` and
+  `mem_pll_b` meet the clock mux's NAND gates directly. A buffer there adds
+  its rise and fall difference to the narrowest mux pulse, already 0.6 ps
+  short; no fix is chosen yet.
 - The timing ECO on the routed database (`make final`, `ECO_STEPS`) is not
   yet usable: a session that starts from a database gave every net a
   global-route guide, and the detailed router began to route the whole
@@ -102,18 +117,19 @@ leaves these items, each also in `signoff/pending`:
   and an early drop of 0.83% on VDD and 0.97% on VSS on the floorplan; it is
   not yet routed.
 - clocks: `mem_pll_a` and `mem_pll_b` each reach two clock mux flops with no
-  clock buffer between, in every mode.
+  clock buffer between, in every mode (r17). Commit fc43977 gives each PLL
+  clock a buffer for its two flops; not yet run.
 - rtl: the comparison of the routed netlist with the RTL fails (57 outputs,
   1,545 registers, 215 macro inputs), with 1,135 RTL registers unmatched.
   The comparison with the synthesized netlist (equiv) passes and the
   gate-level runs of the routed netlist pass, so register matching across
   synthesis is the suspect; it is not diagnosed further.
-- gatesim: the synthesized netlist of the r17 RTL fails at power-up, as in
-  r16 (`axi_arvalid` high at the second memory edge of the first memory
-  reset, because the clock mux stops `mem_clk` through a memory reset and the
-  AXI registers reset synchronously). Commit 7dd505e gates the five
-  handshake outputs with the synchronized reset; the 12 gate-level runs of
-  its synthesized netlist pass. Its routed netlist is not signed off.
+- gatesim (closed in r18): the synthesized netlist of the r17 RTL failed at
+  power-up, as in r16 (`axi_arvalid` high at the second memory edge of the
+  first memory reset, because the clock mux stops `mem_clk` through a memory
+  reset and the AXI registers reset synchronously). Commit 7dd505e gates the
+  five handshake outputs with the synchronized reset; in r18 all 12 runs
+  pass on its synthesized netlist and all 12 on its routed netlist.
 - routing and lvs failed only on their pending rows from the trial route,
   which are removed: the r17 route has no marker and no short.
 - The write rate at a B latency of 63 cycles is 2.610 cycles per line.
