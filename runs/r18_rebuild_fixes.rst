@@ -145,3 +145,25 @@ What it shows:
   by up to 13.9 ps at FF on the request FIFO's write-pointer synchronizer
   and removal by 10.3 ps on ``mem_rst_n`` into the memory reset
   synchronizer, whose pin now has a port buffer.
+
+Own checks
+----------
+
+``make own`` on the same database::
+
+    own: scan_shift PASS 16 chains, longest 915 flops
+    own: xprop PASS 18 passed, 0 failed
+    own: clock_tree FAIL insertion mesh_clk 284.4 ps, mem_clk 280.3 ps, skew 93.2 ps, 6 of 6 reports
+    own: slvt_share PASS 1.16%
+    own: l_utilization PASS 58.6%
+    own: clk_mux FAIL narrowest pulse 468.2 ps, switch 5162.3 ps
+    own: 4 passed, 2 failed
+
+The clock report at SS gives skew 84.2 ps on ``mesh_clk`` and 93.2 ps on
+``mem_clk`` (63.6 and 75.2 ps at FF), against 79.7 and 84.5 ps in r17, so
+moving late SRAM taps up the tree did not lower the routed skew. The
+``mesh_clk`` line reads earliest 200.2 ps, mean 262.6 ps, latest 284.4 ps,
+with a mean SRAM lead of 51.7 ps: the skew is the SRAM lead plus the
+registers' late tail. ``make check`` (floorplan, pins, macros, scan) and
+``make early`` (sign-off early run on the placed database) pass on this
+placement.

@@ -48,17 +48,17 @@ The targets and the measured results are listed below.
 | Coverage, lines / branches | 90% / 90% | 99.82% / 99.79% | signoff coverage |
 | One-cycle match and allocate | 1 `mesh_clk` cycle | assertion holds in every run | RTL assertion |
 | Completion to first data flit | <= 5 `mesh_clk` cycles | 4 cycles, assertion holds | RTL assertion |
-| Mux narrowest pulse / switch time | >= 469 ps / <= 7.5 ns | **468.4 ps, open** / 5.12 ns with the routed delays at SS; 469.0 ps / 4.74 ns zero-delay | r17, `tests/clk_mux` |
+| Mux narrowest pulse / switch time | >= 469 ps / <= 7.5 ns | **468.4 ps (r17), 468.2 ps (r18), open** / 5.12 and 5.16 ns with the routed delays at SS; 469.0 ps / 4.74 ns zero-delay | r17, r18, `tests/clk_mux` |
 | No unknown control output after reset | none | none (18 passed) | r17, `tests/xprop` |
-| Scan shift through 16 chains | all pass | 16 chains, longest 915 flops | r17 |
+| Scan shift through 16 chains | all pass | 16 chains, longest 915 flops | r17, r18 |
 | Placed instances | about 48,000 planned | 80,944 (r15); 82,016 with a buffer at every data input (r18) | r15, r18 |
 | Starting utilization | 52% | 51.4% of the L core, 55.4% placed (r15); 51.5% and 55.8% (r18) | r15, r18 |
 | Setup at SS after placement, high / low | within about 5% of the period | +30.9 / +48.5 ps (r15); +37.0 / +37.0 ps (r18) | r15, r18 |
-| SLVT share | <= 25% | 1.11% after routing | r17 |
-| Utilization of the L after routing | none given | 58.2% | r17 |
+| SLVT share | <= 25% | 1.11% after routing (r17); 1.16% (r18) | r17, r18 |
+| Utilization of the L after routing | none given | 58.2% (r17); 58.6% (r18) | r17, r18 |
 | Static IR drop per rail | <= 3% | 1.83% VDD, 1.69% VSS (sign-off ir, bump feed) | r17 |
-| Clock insertion, `mesh_clk` / `mem_clk` | <= 350 / 400 ps | at most 337.8 / 322.3 ps at SS over the three modes, routed | r17 |
-| Skew per domain, SRAM pins included | <= 80 ps | 79.7 ps on `mesh_clk`; **84.5 ps on `mem_clk`, open** (SS, routed); 81.3 ps at FF | r17 |
+| Clock insertion, `mesh_clk` / `mem_clk` | <= 350 / 400 ps | 268.7 / 283.7 ps at SS in high mode, routed (r17); 284.4 / 280.3 ps (r18). `scan_clk` in shift mode, not limited: 337.8 / 322.3 ps (r17), 378.3 / 341.2 ps (r18) | r17, r18 |
+| Skew per domain, SRAM pins included | <= 80 ps | r17: 79.7 ps on `mesh_clk`, **84.5 ps on `mem_clk`**; r18: **84.2 and 93.2 ps, open** (SS, routed) | r17, r18 |
 | SRAM clock pins 40 to 60 ps ahead | all 32 | **23 of 32** at the tree stage (r15); 28 of 32, all within 36.7 to 61.8 ps, with taps moved up (r18) | r15, r18 |
 | Setup at SS, routed, all modes | met | **-44.3 ps in high and low, 43 endpoints (r17); -29.1 ps, 64 endpoints (r18), open** | r17, r18 |
 | Hold at SS, TT and FF, routed, all modes | met | **-9.4 ps worst, 18 endpoints at FF (r17); -2.6 ps in high and low, -13.9 ps in shift at FF (r18), open** | r17, r18 |
@@ -138,18 +138,21 @@ leaves these items, each also in `signoff/pending`:
   entries alone cannot close it. It needs more DBIDs than trackers, which
   changes the interface (specification section 8.2).
 - The clock mux's narrowest output pulse is 468.4 ps at SS with the routed
-  delays of r17, against 469 ps. mem_pll_a's half period is exactly
+  delays of r17 (468.2 ps in r18), against 469 ps. mem_pll_a's half period is exactly
   469 ps, so any difference between the rise and fall delays of the path
   shortens one phase. The NAND gating of the frozen RTL keeps that
   difference under 2 ps (AND and OR gates gave 5 to 16 ps). No glitch was
   seen in 400 switches at swept phases.
-- The `mem_clk` skew is 84.5 ps at SS on the routed r17 database (81.3 ps
-  at FF), against 80 ps; `mesh_clk` meets it at 79.7 ps. In the r15 tree,
-  which r17 routed, four read buffer `wclk` taps ended 12 to 15 ps late
-  behind the largest tap buffer.
-  The clock stage now moves such a tap one level up the tree (10 taps in
-  r18), which leaves 4 of 32 SRAM pins just outside the 40 to 60 ps lead
-  (36.7 to 61.8 ps); its routed skew is not measured yet.
+- Skew with the SRAM pins included misses 80 ps. On the routed r17
+  database `mem_clk` has 84.5 ps at SS (81.3 ps at FF) and `mesh_clk` 79.7
+  ps. In r18, whose clock stage moves a late SRAM tap one level up the tree
+  (10 taps) and left 4 of 32 SRAM pins just outside the 40 to 60 ps lead at
+  the tree stage, the routed skew is worse: 84.2 ps on `mesh_clk` and 93.2
+  ps on `mem_clk` at SS. The skew is the SRAM pins' lead plus the late tail
+  of the registers (for `mesh_clk` in r18: earliest 200.2 ps, mean 262.6
+  ps, latest 284.4 ps), so with a 40 to 60 ps lead the registers may spread
+  only 20 to 40 ps past the mean. This needs a tighter register tree, not
+  more tap moves.
 - The `reset_mem` testbench run holds every R response while it expects every
   write's AW. A write whose 20-bit folded line tag equals an open read's tag then
   waits for ever, which the specification allows. The bench's addresses avoid
