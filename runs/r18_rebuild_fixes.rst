@@ -167,3 +167,17 @@ with a mean SRAM lead of 51.7 ps: the skew is the SRAM lead plus the
 registers' late tail. ``make check`` (floorplan, pins, macros, scan) and
 ``make early`` (sign-off early run on the placed database) pass on this
 placement.
+
+Trial of the mux flop clock buffers
+-----------------------------------
+
+The high-mode clock session of commit fc43977 was run once on this
+placement in a separate folder (6 threads, 772 s). Each PLL clock now
+reaches its two mux flops through a buffer of its own::
+
+    mem_pll_a_mux_flops5127 BUFx4_ASAP7_75t_SL from mem_pll_a to u_mem_clk_mux.en_a_reg/CLK u_mem_clk_mux.a_stage1_reg/CLK
+    mem_pll_b_mux_flops5128 BUFx4_ASAP7_75t_SL from mem_pll_b to u_mem_clk_mux.en_b_reg/CLK u_mem_clk_mux.b_stage1_reg/CLK
+
+The session ended as in r18 (setup +0.88 ps and hold +3.87 ps after its
+repair, 2,586 hold buffers, 4 SRAM pins outside the lead). The clocks check
+and the mux simulation have not been run on it.
