@@ -63,8 +63,10 @@ read_liberty -overwrite -setattr liberty_cell -lib {*}$cell_libs {*}$kit_libs {*
 # RTL
 # ----------------------------------------------------------------------------
 # Kit cells in the clock wrappers and the fakeregfile macros resolve to the
-# Liberty black boxes read above.
-read_slang --top snb --threads $threads --ignore-assertions {*}$rtl_files
+# Liberty black boxes read above. Unpacked arrays stay registers, one per
+# element, because a memory mapped back to flops loses the element names and
+# the comparison with the RTL then cannot pair its registers.
+read_slang --top snb --threads $threads --ignore-assertions --no-implicit-memories {*}$rtl_files
 
 hierarchy -check -top snb
 
@@ -75,14 +77,44 @@ setattr -set keep 1 t:\$*dff* %co1:+\[Q\] t:\$*dff* %d
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
+# The steps of Yosys's synth script, with don't-care bits kept and every
+# register held. Without them, registers with no reset that load one
+# constant, or load the same value as another register, were folded away.
+# They differ from the RTL until first loaded, so the comparison with the
+# RTL could not pair 1,135 registers of run r17.
 # Carries use the Kogge-Stone map, and ABC runs once at the end with the cell
 # library, so the platform's full-adder map is left out.
-synth -top snb -flatten -noabc \
-  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+setattr -set keep 1 t:\$*dff* t:\$*dlatch*
+
+yosys proc
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -keepdc -nodffe -nosdff
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+
+opt -keepdc -fast -full
+memory_map
+setattr -set keep 1 t:\$*dff* t:\$*dlatch*
+opt -keepdc -full
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+setattr -set keep 1 t:\$_*DFF* t:\$_DLATCH*
+opt -keepdc -fast
+check
 
 chformal -remove
 delete t:\$print
-opt -purge
+opt -keepdc -purge
 
 # ----------------------------------------------------------------------------
 # Register names
@@ -92,6 +124,7 @@ opt -purge
 splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF* t:\$_DLATCH*
 setattr -unset keep w:*
+setattr -unset keep t:\$_*DFF* t:\$_DLATCH*
 opt_clean -purge
 
 # ----------------------------------------------------------------------------

@@ -46,6 +46,12 @@ set leaf_diameter 30
 set sram_lead_min 40.0
 set sram_lead_max 60.0
 
+# The taps aim at the early half of the lead window. Routing spread the
+# leads of run r18 by up to 11 ps past the window, and the earliest SRAM pin
+# sets each domain's skew.
+set sram_aim_min  41.0
+set sram_aim_max  49.0
+
 # Net driven by a root cell's output
 proc root_net {cell} {
   return [[[[ord::get_db_block] findInst $cell] findITerm Y] getNet]
@@ -282,7 +288,7 @@ if {$mode eq "high"} {
   sta::find_timing
   set taps {}
   foreach {domain cell} $root_cells {
-    set target [expr {[register_mean $cell] - ($sram_lead_min + $sram_lead_max) / 2.0}]
+    set target [expr {[register_mean $cell] - ($sram_aim_min + $sram_aim_max) / 2.0}]
     set nets {}
     foreach net [inner_nets [root_net $cell]] {
       lappend nets $net [clock_arrival [pin_name [$net getFirstOutput]]]
@@ -315,8 +321,8 @@ if {$mode eq "high"} {
   }
   estimate_parasitics -placement
 
-  # Each pass moves every tap buffer outside the window, less 2 ps, one
-  # size toward it: a smaller buffer delays its pin, a larger one speeds it.
+  # Each pass moves every tap buffer outside the aimed band one size toward
+  # it: a smaller buffer delays its pin, a larger one speeds it.
   # A pin still late behind the largest buffer has its tap moved, once, to
   # the net one level nearer the root, at the middle size.
   set raised {}
@@ -328,9 +334,9 @@ if {$mode eq "high"} {
       foreach iterm [dict get $sram_pins $domain] {
         lassign [dict get $tap_size $iterm] buffer size
         set lead [expr {$register_mean - [clock_arrival [pin_name $iterm]]}]
-        if {$lead > $sram_lead_max - 2.0 && $size > 0} {
+        if {$lead > $sram_aim_max && $size > 0} {
           incr size -1
-        } elseif {$lead < $sram_lead_min + 2.0 && $size < [llength $tap_sizes] - 1} {
+        } elseif {$lead < $sram_aim_min && $size < [llength $tap_sizes] - 1} {
           incr size
         } elseif {$lead < $sram_lead_min && ![dict exists $raised $iterm]} {
           set input  [$buffer findITerm A]
@@ -441,8 +447,16 @@ if {[env_or REPAIR timing] eq "design"} {
 if {$mode ne "shift"} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -verbose
 }
+
+# Global routing repairs hold again in high mode only, so shift takes its
+# routed-wire margin here. Run r18 missed shift hold by 13.9 ps at FF on the
+# request FIFO pointer synchronizers and removal by 10.3 ps on mem_rst_n.
+set hold_margin 4
+if {$mode eq "shift"} {
+  set hold_margin 30
+}
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 4 -max_buffer_percent 30 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
 puts "FIGURE hold_buffers_$mode [expr {[llength [$block getInsts]] - $cells_before}]"
 
 detailed_placement

@@ -38,11 +38,12 @@ if {$stage eq "global"} {
   report_worst_slack -min
   report_tns
 
-  # Margins for the routed wires (run r17): a 79-load net that this repair
+  # Margins for the routed wires. In run r17 a 79-load net that this repair
   # left at 320 ps of slew came to 347.8 ps after routing, and hold repaired
-  # to +4 ps here missed by up to 9.4 ps at FF after routing.
+  # to +4 ps here missed by up to 9.4 ps at FF. In run r18 setup fell from
+  # +0.03 ps here to -29.1 ps after routing.
   repair_design -slew_margin 20 -cap_margin 10
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+  repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
   repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 
   global_route -start_incremental
