@@ -143,7 +143,7 @@ module snb_req_sched
   logic [SEQ_W-1:0]    fq_stamp [FQ_DEPTH];
   logic [RD_IDX_W-1:0] fq_id    [FQ_DEPTH];
   logic [47:5]         fq_addr  [FQ_DEPTH];
-  logic                fq_two   [FQ_DEPTH];
+  logic [FQ_DEPTH-1:0] fq_two;
   logic [8:0]          fq_attr  [FQ_DEPTH];
   logic [1:0]          fq_head;
   logic [1:0]          fq_tail;
