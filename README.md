@@ -80,7 +80,7 @@ named in its commit message. Changes since the freeze:
 | Commit | Change | Reason |
 |---|---|---|
 | 7dd505e | The five AXI handshake outputs pass an AND gate with the synchronized memory reset | sign-off gatesim, run r16: every gate-level run of the synthesized netlist failed at power-up with `axi_arvalid` high at the second memory edge of the first memory reset |
-| (this commit) | The request scheduler's 1-bit fast-queue array `fq_two` is declared packed; no function changes | sign-off rtl on the floorplan of the register-true netlist: `fail registers: 5 of 15212 registers' next states differ from the RTL: u_mesh_ctrl.u_req_sched.fq_two[0]` and three more and `s1_two`. An unpacked 1-bit array flattens with element 0 at the top bit, so flop `fq_two[0]` holds element 3 and the comparison paired the wrong elements |
+| 1030cf1 | The request scheduler's 1-bit fast-queue array `fq_two` is declared packed; no function changes | sign-off rtl on the floorplan of the register-true netlist: `fail registers: 5 of 15212 registers' next states differ from the RTL: u_mesh_ctrl.u_req_sched.fq_two[0]` and three more and `s1_two`. An unpacked 1-bit array flattens with element 0 at the top bit, so flop `fq_two[0]` holds element 3 and the comparison paired the wrong elements |
 
 ## Open items
 
