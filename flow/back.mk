@@ -46,7 +46,7 @@ $(SNB_BUILD)/cts.odb: $(SNB_BUILD)/place.odb flow/snb/clock.tcl $(BACK_SETUP) $(
 # ----------------------------------------------------------------------------
 grt: $(SNB_BUILD)/grt.odb
 
-$(SNB_BUILD)/grt.odb: $(SNB_BUILD)/cts.odb flow/snb/route.tcl $(BACK_SETUP) $(BACK_SDC)
+$(SNB_BUILD)/grt.odb: $(SNB_BUILD)/cts.odb flow/snb/route.tcl flow/snb/taps.tcl $(BACK_SETUP) $(BACK_SDC)
 	mkdir -p $(BACK_LOGS)
 	STAGE=global $(back_openroad) flow/snb/route.tcl > $(BACK_LOGS)/grt.log 2>&1
 

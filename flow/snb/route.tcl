@@ -38,6 +38,14 @@ if {$stage eq "global"} {
   report_worst_slack -min
   report_tns
 
+  # SRAM clock taps
+  # The clock stage sizes the taps on placement estimates. After routing, the
+  # earliest mem_clk sink of run r18 led the register mean by 71.2 ps, against
+  # at most 61.8 ps for any SRAM pin at the clock stage. The sizes are set
+  # again here on global-route wires, which are closer to the routed ones.
+  source flow/snb/taps.tcl
+  tune_sram_taps 6 -global_routing
+
   # Margins for the routed wires. In run r17 a 79-load net that this repair
   # left at 320 ps of slew came to 347.8 ps after routing, and hold repaired
   # to +4 ps here missed by up to 9.4 ps at FF. In run r18 setup fell from
@@ -56,6 +64,7 @@ if {$stage eq "global"} {
   report_worst_slack -min
   report_tns
   report_clock_skew
+  report_sram_leads
 
   # Antennas
   # The ASAP7 technology LEF gives no antenna rules, so this normally finds
