@@ -447,16 +447,8 @@ if {[env_or REPAIR timing] eq "design"} {
 if {$mode ne "shift"} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -verbose
 }
-
-# Global routing repairs hold again in high mode only, so shift takes its
-# routed-wire margin here. Run r18 missed shift hold by 13.9 ps at FF on the
-# request FIFO pointer synchronizers and removal by 10.3 ps on mem_rst_n.
-set hold_margin 4
-if {$mode eq "shift"} {
-  set hold_margin 30
-}
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+repair_timing -hold -hold_margin 4 -max_buffer_percent 30 -verbose
 puts "FIGURE hold_buffers_$mode [expr {[llength [$block getInsts]] - $cells_before}]"
 
 detailed_placement
