@@ -39,29 +39,8 @@ if {$arrivals eq ""} {
   set ::clock_tree_built 1
   read_sdc_checked $sdc
 
-  proc tree_sinks {net} {
-    set sinks {}
-    set nets [list $net]
-    while {[llength $nets] > 0} {
-      set net  [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-          set next [[$inst findITerm Y] getNet]
-          if {$next ne "NULL"} {
-            lappend nets $next
-          }
-        } else {
-          lappend sinks $iterm
-        }
-      }
-    }
-    return $sinks
-  }
+  # Tree walk shared with the flow
+  source flow/snb/taps.tcl
 
   # Latest rising arrival of each clock at a pin, in ps
   proc clock_arrivals {pin} {
@@ -88,10 +67,8 @@ if {$arrivals eq ""} {
   foreach {domain cell} $roots {
     set root [[[$block findInst $cell] findITerm Y] getNet]
     puts $out "domain $domain [$root getName]"
-    foreach iterm [tree_sinks $root] {
-      set inst [$iterm getInst]
-      set kind [expr {[[$inst getMaster] isBlock] ? "sram" : "register"}]
-      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    foreach {name is_block} [tap_tree_sinks $root] {
+      set kind [expr {$is_block ? "sram" : "register"}]
       dict for {clock time} [clock_arrivals [sta::find_pin $name]] {
         puts $out [format "sink %s %s %s %.2f" $kind $clock $name $time]
       }

@@ -32,7 +32,8 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Tree settings
 # ----------------------------------------------------------------------------
-set root_cells   {mesh u_mesh_test_mux.u_mux mem u_mem_test_mux.u_mux}
+# Roots, SRAM lead window, tap sizes and the tree queries
+source flow/snb/taps.tcl
 
 # The trees are built of SLVT buffers. In LVT each of the seven stages took
 # 30 to 45 ps at SS, which put the mesh registers 20 to 70 ps over their
@@ -43,60 +44,6 @@ set trunk_buffer BUFx24_ASAP7_75t_SL
 set leaf_buffer  BUFx12_ASAP7_75t_SL
 set leaf_sinks    20
 set leaf_diameter 30
-set sram_lead_min 40.0
-set sram_lead_max 60.0
-
-# The taps aim at the early half of the lead window. Routing spread the
-# leads of run r18 by up to 11 ps past the window, and the earliest SRAM pin
-# sets each domain's skew.
-set sram_aim_min  41.0
-set sram_aim_max  49.0
-
-# Net driven by a root cell's output
-proc root_net {cell} {
-  return [[[[ord::get_db_block] findInst $cell] findITerm Y] getNet]
-}
-
-# Clock sinks below a net, found through the buffers and inverters of the
-# tree. Returns instance/pin names.
-proc tree_sinks {net} {
-  set sinks {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set net  [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-        set next [[$inst findITerm Y] getNet]
-        if {$next ne "NULL"} {
-          lappend nets $next
-        }
-      } else {
-        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $sinks
-}
-
-# Latest rising clock arrival at a pin over the loaded corners, in ps
-proc clock_arrival {pin} {
-  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
-  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  if {$path eq "NULL"} {
-    error "no clock arrival at $pin"
-  }
-  return [sta::time_sta_ui [$path arrival]]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 if {$mode eq "high"} {
   read_sdc_checked $sdc
 
@@ -164,9 +111,9 @@ if {$mode eq "high"} {
   # nets to 100 fF and put the registers below them 50 ps after the mean.
   set sram_pins {}
   foreach {domain cell} $root_cells {
-    foreach sink [tree_sinks [root_net $cell]] {
-      set inst [$block findInst [lindex [split $sink /] 0]]
-      if {[[$inst getMaster] isBlock]} {
+    foreach {sink is_block} [tap_tree_sinks [tap_root_net $cell]] {
+      if {$is_block} {
+        set inst [$block findInst [lindex [split $sink /] 0]]
         set iterm [$inst findITerm [lindex [split $sink /] end]]
         dict lappend sram_pins $domain $iterm
         $iterm disconnect
@@ -185,7 +132,7 @@ if {$mode eq "high"} {
   # input keeps the level above fast.
   set tree_nets {}
   foreach {domain cell} $root_cells {
-    lappend tree_nets [[root_net $cell] getName]
+    lappend tree_nets [[tap_root_net $cell] getName]
   }
   clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf $root_buffer \
     -sink_clustering_enable -sink_clustering_size $leaf_sinks \
@@ -197,7 +144,7 @@ if {$mode eq "high"} {
   # itself. A BUFx24 beside the mux drives it instead. It goes in after the
   # tree, since the builder skips a net that a buffer already drives (CTS-0105).
   lassign [[$block findInst u_mesh_test_mux.u_mux] getLocation] trunk_x trunk_y
-  insert_buffer -net [[root_net u_mesh_test_mux.u_mux] getName] \
+  insert_buffer -net [[tap_root_net u_mesh_test_mux.u_mux] getName] \
     -buffer_cell $trunk_buffer -buffer_name mesh_trunk -net_name mesh_trunk_clock \
     -location [list [microns $trunk_x] [microns [expr {$trunk_y - [dbu $row_height]}]]]
 
@@ -237,13 +184,7 @@ if {$mode eq "high"} {
 
   # Mean clock arrival of the registers below a root cell, SRAMs left out
   proc register_mean {cell} {
-    set arrivals {}
-    foreach pin [tree_sinks [root_net $cell]] {
-      if {![[[[ord::get_db_block] findInst [lindex [split $pin /] 0]] getMaster] isBlock]} {
-        lappend arrivals [clock_arrival $pin]
-      }
-    }
-    return [mean $arrivals]
+    return [lindex [tap_leads $cell] 0]
   }
 
   # Nets of the tree that drive further tree buffers
@@ -290,8 +231,8 @@ if {$mode eq "high"} {
   foreach {domain cell} $root_cells {
     set target [expr {[register_mean $cell] - ($sram_aim_min + $sram_aim_max) / 2.0}]
     set nets {}
-    foreach net [inner_nets [root_net $cell]] {
-      lappend nets $net [clock_arrival [pin_name [$net getFirstOutput]]]
+    foreach net [inner_nets [tap_root_net $cell]] {
+      lappend nets $net [tap_arrival [pin_name [$net getFirstOutput]]]
     }
     foreach iterm [dict get $sram_pins $domain] {
       set best 1e9
@@ -309,8 +250,6 @@ if {$mode eq "high"} {
   }
   estimate_parasitics -placement
 
-  set tap_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
-                 BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
   set tap_size {}
   dict for {iterm tap} $taps {
     lassign $tap domain net x y
@@ -333,7 +272,7 @@ if {$mode eq "high"} {
       set register_mean [register_mean $cell]
       foreach iterm [dict get $sram_pins $domain] {
         lassign [dict get $tap_size $iterm] buffer size
-        set lead [expr {$register_mean - [clock_arrival [pin_name $iterm]]}]
+        set lead [expr {$register_mean - [tap_arrival [pin_name $iterm]]}]
         if {$lead > $sram_aim_max && $size > 0} {
           incr size -1
         } elseif {$lead < $sram_aim_min && $size < [llength $tap_sizes] - 1} {
@@ -373,7 +312,7 @@ if {$mode eq "high"} {
     set register_mean [register_mean $cell]
     puts [format "FIGURE %s_register_mean_ps %.1f" $domain $register_mean]
     foreach iterm [dict get $sram_pins $domain] {
-      set lead [expr {$register_mean - [clock_arrival [pin_name $iterm]]}]
+      set lead [expr {$register_mean - [tap_arrival [pin_name $iterm]]}]
       set note ""
       if {$lead < $sram_lead_min || $lead > $sram_lead_max} {
         incr outside

@@ -6,6 +6,10 @@
 set root_cells    {mesh u_mesh_test_mux.u_mux mem u_mem_test_mux.u_mux}
 set sram_lead_min 40.0
 set sram_lead_max 60.0
+
+# The taps aim at the early half of the lead window. Routing spread the
+# leads of run r18 by up to 11 ps past the window, and the earliest SRAM pin
+# sets each domain's skew.
 set sram_aim_min  41.0
 set sram_aim_max  49.0
 set tap_sizes     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
