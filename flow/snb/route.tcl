@@ -38,13 +38,11 @@ if {$stage eq "global"} {
   report_worst_slack -min
   report_tns
 
-  # SRAM clock taps
-  # The clock stage sizes the taps on placement estimates. After routing, the
-  # earliest mem_clk sink of run r18 led the register mean by 71.2 ps, against
-  # at most 61.8 ps for any SRAM pin at the clock stage. The sizes are set
-  # again here on global-route wires, which are closer to the routed ones.
+  # SRAM clock leads on global-route wires. Sizing the taps again here
+  # (run r19) stopped the next repair with EST-0104, inconsistent parasitics
+  # state, so the leads are only reported.
   source flow/snb/taps.tcl
-  tune_sram_taps 6 -global_routing
+  report_sram_leads
 
   # Margins for the routed wires. In run r17 a 79-load net that this repair
   # left at 320 ps of slew came to 347.8 ps after routing, and hold repaired
