@@ -1,6 +1,6 @@
 # ============================================================================
 # taps.tcl
-# SRAM clock tap sizing on global-route wires
+# SRAM clock taps, tree queries and lead report
 # ============================================================================
 
 set root_cells    {mesh u_mesh_test_mux.u_mux mem u_mem_test_mux.u_mux}
@@ -78,50 +78,9 @@ proc tap_leads {cell} {
   return [list $mean $leads]
 }
 
-# Buffer that drives an SRAM clock pin
-proc tap_buffer {pin} {
-  lassign [split $pin /] inst_name term_name
-  set net [[[[ord::get_db_block] findInst $inst_name] findITerm $term_name] getNet]
-  return [[$net getFirstOutput] getInst]
-}
-
 # ----------------------------------------------------------------------------
-# Sizing
+# Lead report
 # ----------------------------------------------------------------------------
-# Each pass moves every tap outside the aimed band one size toward it, and
-# then estimates the wires again from the given source.
-proc tune_sram_taps {passes parasitics} {
-  set resized 0
-  for {set pass 0} {$pass < $passes} {incr pass} {
-    set changed 0
-    foreach {domain cell} $::root_cells {
-      lassign [tap_leads $cell] mean leads
-      foreach {pin lead} $leads {
-        set buffer [tap_buffer $pin]
-        set size [lsearch -exact $::tap_sizes [[$buffer getMaster] getName]]
-        if {$size < 0} {
-          continue
-        }
-        if {$lead > $::sram_aim_max && $size > 0} {
-          incr size -1
-        } elseif {$lead < $::sram_aim_min && $size < [llength $::tap_sizes] - 1} {
-          incr size
-        } else {
-          continue
-        }
-        $buffer swapMaster [[ord::get_db] findMaster [lindex $::tap_sizes $size]]
-        incr resized
-        set changed 1
-      }
-    }
-    if {!$changed} {
-      break
-    }
-    estimate_parasitics $parasitics
-  }
-  puts "FIGURE sram_taps_resized $resized"
-}
-
 proc report_sram_leads {} {
   set outside 0
   foreach {domain cell} $::root_cells {
