@@ -21,20 +21,23 @@ arm, CHI pins on the north edge and AXI pins on the notch.
 The block is **not signed off**. The RTL, its testbench, the protocol models
 and the flow to GDS are complete at full size, and the RTL is frozen
 (below). The frozen RTL was routed to zero router markers and signed off as
-a whole for the first time in run r17: `SIGNOFF FAIL`, with 19 checks
-passed and rtl, routing, drc, lvs, slack, clocks and electrical failed
-(routing and lvs only on pending rows left from the trial route), and
-gatesim and goals open. `runs/signoff.csv` holds that run's figures. Every
-failing item is in `signoff/pending` with its figure and in the open items
-below. The rebuild with the AXI reset gating, port buffers and raised SRAM
-taps (run r18, commit d974a16) was routed to zero markers and passed
-gatesim (all 24 gate-level runs), equiv and lvs in a partial sign-off run,
-with slack and electrical still open; the other checks were not run on it.
-The power via stacks (commit eee9001) and the repair margins and mux clock
-buffer (commit fc43977) are in the flow but not yet built. The function figures below come from commit b018415, the
-bench runs of commits c10253c and 7dd505e (`signoff run signoff/snb.toml
---only lock,design,bench,coverage,mutants`), and the layout figures from
-the run named in each row (records in `runs/`).
+a whole in run r17: `SIGNOFF FAIL`, with 19 checks passed and rtl,
+routing, drc, lvs, slack, clocks and electrical failed (routing and lvs
+only on pending rows left from the trial route), and gatesim and goals
+open. `runs/signoff.csv` holds that run's figures. The rebuild of run r18
+(commit d974a16) was routed to zero markers and passed gatesim (all 24
+gate-level runs), equiv and lvs in a partial sign-off run, with slack and
+electrical still open. Run r19 (flow of commits f610031 to fa37702, RTL of
+commit 1030cf1) changes synthesis so that every RTL register keeps its
+name, and the comparison with the RTL (sign-off rtl) now passes on its
+floorplan and clock-tree databases; r19 was built through global route in
+this state and is not yet routed in detail, so the power via stacks of
+commit eee9001, the fanout limit and the repair margins have no routed
+figure yet. Every failing item is in `signoff/pending` with its figure and
+in the open items below. The function figures below come from commit
+1030cf1 (`signoff run signoff/snb.toml --only lock,design,bench,coverage`
+and `--only mutants`), and the layout figures from the run named in each
+row (records in `runs/`).
 
 The targets and the measured results are listed below.
 
@@ -44,16 +47,16 @@ The targets and the measured results are listed below.
 | Read throughput (workload, B 40, R 60) | <= 2.0 cycles per line | 2.000 | bench `workload` |
 | Write throughput (workload) | <= 2.0 cycles per line | 1.999 | bench `workload` |
 | Write throughput at B latency 63 | <= 2.0 cycles per line | **2.610, open** | bench `write_b63` |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 (commit 7dd505e) | signoff mutants |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 (commits 7dd505e and 1030cf1) | signoff mutants |
 | Coverage, lines / branches | 90% / 90% | 99.82% / 99.79% | signoff coverage |
 | One-cycle match and allocate | 1 `mesh_clk` cycle | assertion holds in every run | RTL assertion |
 | Completion to first data flit | <= 5 `mesh_clk` cycles | 4 cycles, assertion holds | RTL assertion |
 | Mux narrowest pulse / switch time | >= 469 ps / <= 7.5 ns | **468.4 ps (r17), 468.2 ps (r18), open** / 5.12 and 5.16 ns with the routed delays at SS; 469.0 ps / 4.74 ns zero-delay | r17, r18, `tests/clk_mux` |
 | No unknown control output after reset | none | none (18 passed) | r17, `tests/xprop` |
 | Scan shift through 16 chains | all pass | 16 chains, longest 915 flops | r17, r18 |
-| Placed instances | about 48,000 planned | 80,944 (r15); 82,016 with a buffer at every data input (r18) | r15, r18 |
-| Starting utilization | 52% | 51.4% of the L core, 55.4% placed (r15); 51.5% and 55.8% (r18) | r15, r18 |
-| Setup at SS after placement, high / low | within about 5% of the period | +30.9 / +48.5 ps (r15); +37.0 / +37.0 ps (r18) | r15, r18 |
+| Placed instances | about 48,000 planned | 80,944 (r15); 82,016 with a buffer at every data input (r18); 83,463 with every RTL register kept and a fanout limit (r19) | r15, r18, r19 |
+| Starting utilization | 52% | 51.4% of the L core, 55.4% placed (r15); 51.5% and 55.8% (r18); 55.2% placed (r19) | r15, r18, r19 |
+| Setup at SS after placement, high / low | within about 5% of the period | +30.9 / +48.5 ps (r15); +37.0 / +37.0 ps (r18); -19.3 / -19.3 ps (r19, repaired to +2.3 ps at the clock stage) | r15, r18, r19 |
 | SLVT share | <= 25% | 1.11% after routing (r17); 1.16% (r18) | r17, r18 |
 | Utilization of the L after routing | none given | 58.2% (r17); 58.6% (r18) | r17, r18 |
 | Static IR drop per rail | <= 3% | 1.83% VDD, 1.69% VSS (sign-off ir, bump feed) | r17 |
@@ -65,6 +68,7 @@ The targets and the measured results are listed below.
 | Recovery and removal | met | **-10.3 ps removal at FF in shift on `mem_rst_n` (r18), open**; met in r17 | r17, r18 |
 | Slew at every corner | <= 320 ps | **347.8 ps, 56 pins at SS (r17); 391.3 ps, 159 pins (r18), open** | r17, r18 |
 | Gate-level runs, synthesized and routed netlists | all pass | 24 of 24 (r18); the r17 RTL failed all 12 of its synthesized netlist at power-up | r17, r18 |
+| Routed netlist against the RTL (sign-off rtl) | pass | **fails on r17 and r18** (r18: 57 outputs, 1,349 registers, 213 macro inputs); passes on the r19 floorplan and clock-tree databases (393 of 47,578 points rest on random cycles); the routed r19 is not yet compared | r18, r19 |
 | Global route overflow | 0 | 0 | r15, r18 |
 | Detailed route markers | 0 | 0 after 7 iterations (6,353 s at 10 threads, r17); 0 after 8 (8,998 s at 8 threads, r18) | r17, r18 |
 | DRC | no class beyond a stock block's | **954 M6.W.2 markers (power via pads), open** | r17 |
@@ -120,11 +124,18 @@ leaves these items, each also in `signoff/pending`:
 - clocks: `mem_pll_a` and `mem_pll_b` each reach two clock mux flops with no
   clock buffer between, in every mode (r17). Commit fc43977 gives each PLL
   clock a buffer for its two flops; not yet run.
-- rtl: the comparison of the routed netlist with the RTL fails (57 outputs,
-  1,545 registers, 215 macro inputs), with 1,135 RTL registers unmatched.
-  The comparison with the synthesized netlist (equiv) passes and the
-  gate-level runs of the routed netlist pass, so register matching across
-  synthesis is the suspect; it is not diagnosed further.
+- rtl (passes on the r19 clock-tree database, not yet on a routed r19): the
+  comparison of the routed netlist with the RTL failed in r17 and r18
+  (r18: 57 outputs, 1,349 registers and 213 macro inputs, with 336 RTL
+  registers that had no partner). Synthesis had folded registers with no
+  reset that load a constant or the same value as another, and had mapped
+  unpacked arrays to memories and back to flops under names that match no
+  RTL register. Synthesis now keeps don't-care bits and every register,
+  reads unpacked arrays as registers, and one 1-bit array is declared
+  packed (commit 1030cf1). The check passes on the floorplan and
+  clock-tree databases of that netlist, with 393 of 47,578 points resting
+  on random cycles (runs/r19_register_true_synthesis.rst), and the
+  `snb:rtl` pending row is removed.
 - gatesim (closed in r18): the synthesized netlist of the r17 RTL failed at
   power-up, as in r16 (`axi_arvalid` high at the second memory edge of the
   first memory reset, because the clock mux stops `mem_clk` through a memory
