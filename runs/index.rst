@@ -31,4 +31,5 @@ r15       f9b8af2            global route  0.0 (GR)    0.00 (GR)  +0.93   0     
 r16       150c19a (r14 db)   GDS           n/a         n/a        n/a     0         3,606   84,865 cells     r16_first_gds.rst
 r17       c10253c (r15 db)   sign-off      -44.3       -0.39      -9.4    0         0       about 87,200     r17_full_route_signoff.rst
 r18       7dd505e, d974a16   sign-off      -29.1       -0.74      -13.9   0         0       82,016 placed    r18_rebuild_fixes.rst
+r19       1030cf1, fa37702   global route  +7.17 (GR)  0.00 (GR)  +14.67  0         n/a     83,463 placed    r19_register_true_synthesis.rst
 ========  =================  ============  ==========  =========  ======  ========  ======  ===============  ===================================

@@ -126,3 +126,68 @@ that followed stopped::
 The taps are resized with ``swapMaster`` on the database, outside the
 resizer, and the estimator's state no longer matched the design. The
 session now only reports the leads (commit fa37702) and was run again.
+
+The second session ran to the end in 5,188 s, with no overflow::
+
+    route: before repair
+    worst slack max -36.57
+    worst slack min -15.86
+    tns max -1595.80
+    [INFO RSZ-0094] Found 1344 endpoints with setup violations.
+        final |       0 |     332 |       88 |      0 |     0 |    +0.1% |   30.552 | ...
+    [INFO RSZ-0046] Found 3098 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3263 hold buffers.
+    route: after repair
+    worst slack max 7.17
+    worst slack min 14.67
+    tns max 0.00
+    FIGURE global_route_seconds 5188
+
+The 30 ps setup margin and the 15 ps hold margin were met before the
+incremental route and detailed placement, which left +7.17 ps and +14.67 ps.
+The hold repair alone took about an hour on one thread. Its worst endpoint
+at the start was a read-address input of a read-buffer macro (-15.9 ps).
+
+On global-route wires the SRAM clock leads spread from 30.4 to 75.3 ps, and
+18 of 32 pins are outside 40 to 60 ps::
+
+    taps: mesh register mean 277.7 ps
+    taps: u_wbuf.g_macro\[1\].u_sram.u_ram/wclk        mesh lead   75.3 ps, outside the window
+    taps: u_mesh_ctrl.u_whdr_hi.u_ram/wclk             mesh lead   30.4 ps, outside the window
+    taps: mem register mean 280.7 ps
+    taps: u_req_fifo.u_ram_lo.u_ram/rclk               mem  lead   72.9 ps, outside the window
+    FIGURE sram_pins_outside_lead 18
+
+At the clock stage, on placement estimates, 8 pins were outside and none by
+more than 6 ps. The tap wires and buffers are sized on estimates that
+global routing does not bear out, so the skew of the routed design would
+miss 80 ps by more than in r18. Sizing the taps on global-route wires is
+the fix; it needs the resizer's own cell swap or an incremental route
+around the swaps to avoid EST-0104.
+
+Results
+-------
+
+The run was stopped before detailed routing, which takes 100 to 150 min
+and would not have left time for its checks in this session.
+
+.. table:: r19 against r18
+
+   ==============================  =================  ======================
+   Figure                          r18                r19
+   ==============================  =================  ======================
+   Flops after synthesis           14,329             14,904
+   Placed instances                82,016             83,463
+   Setup after placement (SS)      +37.0 ps           -19.3 ps
+   Largest repaired fanout         113 loads          32 loads
+   SRAM pins outside lead, tree    4 of 32            8 of 32
+   Setup / hold after GR repair    +0.03 / -4.21 ps   +7.17 / +14.67 ps
+   Global route overflow           0                  0
+   SRAM pins outside lead, GR      not measured       18 of 32
+   RTL comparison                  fails              passes (tree database)
+   ==============================  =================  ======================
+
+Not run on r19: detailed route, fill, GDS, the sign-off checks other than
+rtl, bench, coverage and mutants, and the own checks on a routed database.
+The power via stacks of commit eee9001 are in this floorplan but unrouted,
+so the M6.W.2 finding of r17 is not yet rechecked.

@@ -62,14 +62,14 @@ The targets and the measured results are listed below.
 | Static IR drop per rail | <= 3% | 1.83% VDD, 1.69% VSS (sign-off ir, bump feed) | r17 |
 | Clock insertion, `mesh_clk` / `mem_clk` | <= 350 / 400 ps | 268.7 / 283.7 ps at SS in high mode, routed (r17); 284.4 / 280.3 ps (r18). `scan_clk` in shift mode, not limited: 337.8 / 322.3 ps (r17), 378.3 / 341.2 ps (r18) | r17, r18 |
 | Skew per domain, SRAM pins included | <= 80 ps | r17: 79.7 ps on `mesh_clk`, **84.5 ps on `mem_clk`**; r18: **84.2 and 93.2 ps, open** (SS, routed) | r17, r18 |
-| SRAM clock pins 40 to 60 ps ahead | all 32 | **23 of 32** at the tree stage (r15); 28 of 32, all within 36.7 to 61.8 ps, with taps moved up (r18) | r15, r18 |
+| SRAM clock pins 40 to 60 ps ahead | all 32 | **23 of 32** at the tree stage (r15); 28 of 32, all within 36.7 to 61.8 ps, with taps moved up (r18); 24 of 32 at the tree stage and **14 of 32** on global-route wires, 30.4 to 75.3 ps (r19) | r15, r18, r19 |
 | Setup at SS, routed, all modes | met | **-44.3 ps in high and low, 43 endpoints (r17); -29.1 ps, 64 endpoints (r18), open** | r17, r18 |
 | Hold at SS, TT and FF, routed, all modes | met | **-9.4 ps worst, 18 endpoints at FF (r17); -2.6 ps in high and low, -13.9 ps in shift at FF (r18), open** | r17, r18 |
 | Recovery and removal | met | **-10.3 ps removal at FF in shift on `mem_rst_n` (r18), open**; met in r17 | r17, r18 |
 | Slew at every corner | <= 320 ps | **347.8 ps, 56 pins at SS (r17); 391.3 ps, 159 pins (r18), open** | r17, r18 |
 | Gate-level runs, synthesized and routed netlists | all pass | 24 of 24 (r18); the r17 RTL failed all 12 of its synthesized netlist at power-up | r17, r18 |
 | Routed netlist against the RTL (sign-off rtl) | pass | **fails on r17 and r18** (r18: 57 outputs, 1,349 registers, 213 macro inputs); passes on the r19 floorplan and clock-tree databases (393 of 47,578 points rest on random cycles); the routed r19 is not yet compared | r18, r19 |
-| Global route overflow | 0 | 0 | r15, r18 |
+| Global route overflow | 0 | 0 | r15, r18, r19 |
 | Detailed route markers | 0 | 0 after 7 iterations (6,353 s at 10 threads, r17); 0 after 8 (8,998 s at 8 threads, r18) | r17, r18 |
 | DRC | no class beyond a stock block's | **954 M6.W.2 markers (power via pads), open** | r17 |
 | LVS | clean | clean (r17: only its stale pending row failed; r18: passed) | r17, r18 |
@@ -98,13 +98,18 @@ leaves these items, each also in `signoff/pending`:
   SS. The repairs at placement and global route, on estimated wires, kept it
   under the limit. In r18 the same path misses by 29.1 ps and 159 pins
   exceed the slew limit (worst 391.3 ps, the 113 loads of one placement
-  buffer). Commit fc43977 adds slew and capacitance margins to the
-  global-route repair (not yet run); a fanout limit in the SDC is the next
-  step if margins are not enough. Hold: r17 missed by up to 9.4 ps at input
-  ports; with port buffers (r18) high and low miss by 2.6 ps at 6 AXI inputs,
-  and shift misses by 13.9 ps at FF on the request FIFO's write-pointer
-  synchronizer and by 10.3 ps of removal on `mem_rst_n`. The hold margin of
-  the global-route repair is now 15 ps (commit fc43977, not yet run).
+  buffer). The flow now limits repaired nets to 32 loads and repairs at
+  global route with slew and capacitance margins, 30 ps of setup margin and
+  15 ps of hold margin; in r19 these left +7.17 ps of setup and +14.67 ps
+  of hold in high mode on global-route wires, with no net over 32 loads.
+  r19 is not routed in detail, so the routed figures are still r18's.
+  Hold: r17 missed by up to 9.4 ps at input ports; with port buffers (r18)
+  high and low miss by 2.6 ps at 6 AXI inputs, and shift misses by 13.9 ps
+  at FF on the request FIFO's write-pointer synchronizer and by 10.3 ps of
+  removal on `mem_rst_n`. Shift-mode hold is repaired only at the clock
+  stage, with 4 ps of margin. A 30 ps margin there (r19) put nearly every
+  scan-chain hop under repair and was stopped at 11,373 buffers, so the
+  crossings need a margin of their own.
 - port_buffers (r18): every data input meets a buffer; `mem_pll_a` and
   `mem_pll_b` meet the clock mux's NAND gates directly. A buffer there adds
   its rise and fall difference to the narrowest mux pulse, already 0.6 ps
@@ -119,11 +124,12 @@ leaves these items, each also in `signoff/pending`:
 - drc: 954 markers of M6.W.2 (M6 at most 640 nm tall) in the windows drawn.
   They are the 1,174 nm M6 pads of the M5 to M8 power via stacks. Commit
   eee9001 limits those stacks to four cut rows, which gives 294 nm pads
-  and an early drop of 0.83% on VDD and 0.97% on VSS on the floorplan; it is
-  not yet routed.
+  and an early drop of 0.83% on VDD and 0.97% on VSS on the floorplan. r19
+  carries it through global route; it is not yet routed or checked.
 - clocks: `mem_pll_a` and `mem_pll_b` each reach two clock mux flops with no
   clock buffer between, in every mode (r17). Commit fc43977 gives each PLL
-  clock a buffer for its two flops; not yet run.
+  clock a buffer for its two flops; r19 has them, but the clocks check has
+  not run on it.
 - rtl (passes on the r19 clock-tree database, not yet on a routed r19): the
   comparison of the routed netlist with the RTL failed in r17 and r18
   (r18: 57 outputs, 1,349 registers and 213 macro inputs, with 336 RTL
@@ -163,8 +169,13 @@ leaves these items, each also in `signoff/pending`:
   ps on `mem_clk` at SS. The skew is the SRAM pins' lead plus the late tail
   of the registers (for `mesh_clk` in r18: earliest 200.2 ps, mean 262.6
   ps, latest 284.4 ps), so with a 40 to 60 ps lead the registers may spread
-  only 20 to 40 ps past the mean. This needs a tighter register tree, not
-  more tap moves.
+  only 20 to 40 ps past the mean. In r19 the taps aim at a 41 to 49 ps
+  lead, and 8 of 32 pins were outside 40 to 60 ps at the clock stage, but
+  on global-route wires the leads spread from 30.4 to 75.3 ps (18 outside).
+  The taps are sized on placement estimates that global routing does not
+  bear out. Sizing them again on global-route wires stopped the next repair
+  with EST-0104 (inconsistent parasitics state) in r19, so the flow only
+  reports the leads there; a tighter register tree is needed as well.
 - The `reset_mem` testbench run holds every R response while it expects every
   write's AW. A write whose 20-bit folded line tag equals an open read's tag then
   waits for ever, which the specification allows. The bench's addresses avoid
