@@ -161,9 +161,23 @@ On global-route wires the SRAM clock leads spread from 30.4 to 75.3 ps, and
 At the clock stage, on placement estimates, 8 pins were outside and none by
 more than 6 ps. The tap wires and buffers are sized on estimates that
 global routing does not bear out, so the skew of the routed design would
-miss 80 ps by more than in r18. Sizing the taps on global-route wires is
-the fix; it needs the resizer's own cell swap or an incremental route
-around the swaps to avoid EST-0104.
+miss 80 ps by more than in r18.
+
+Two scratch sessions on the r19 clock-tree database tried three passes of
+tap sizing on global-route wires followed by ``repair_design``, one with
+``swapMaster`` and an incremental route and detailed placement after each
+pass, one with ``replace_cell``. Both brought the pins outside the window
+from 18 to 14 (63 and 61 resizes), and both stopped the repair that
+followed::
+
+    FIGURE resized 63
+    FIGURE sram_pins_outside_lead 14
+    [ERROR EST-0104] inconsistent parasitics state
+
+So the error comes from a repair after a second global-route estimate with
+changed cells, not from the way a cell is swapped. Sizing the taps after
+the repair, at the end of the session, is the next thing to try; it does
+not reach the spread alone, since 14 pins stayed outside.
 
 Results
 -------
