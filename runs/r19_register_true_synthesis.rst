@@ -182,8 +182,8 @@ not reach the spread alone, since 14 pins stayed outside.
 Results
 -------
 
-The run was stopped before detailed routing, which takes 100 to 150 min
-and would not have left time for its checks in this session.
+The run was stopped after global route. Detailed routing (100 to 150 min)
+and the checks of the routed design are the next step.
 
 .. table:: r19 against r18
 
