@@ -30,7 +30,7 @@ back_router   = BUILD_DIR=$(SNB_BUILD) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD
 # same trees in a session of their own, and shift repairs slew first.
 cts: $(SNB_BUILD)/cts.odb
 
-$(SNB_BUILD)/cts.odb: $(SNB_BUILD)/place.odb flow/snb/clock.tcl $(BACK_SETUP) $(BACK_SDC)
+$(SNB_BUILD)/cts.odb: $(SNB_BUILD)/place.odb flow/snb/clock.tcl flow/snb/taps.tcl $(BACK_SETUP) $(BACK_SDC)
 	mkdir -p $(BACK_LOGS)
 	MODE=high STAGE_IN=$< STAGE_OUT=$(SNB_BUILD)/cts_high.odb \
 	  $(back_openroad) flow/snb/clock.tcl > $(BACK_LOGS)/cts_high.log 2>&1

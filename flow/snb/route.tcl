@@ -65,7 +65,13 @@ if {$stage eq "global"} {
   # left at 320 ps of slew came to 347.8 ps after routing, and hold repaired
   # to +4 ps here missed by up to 9.4 ps at FF. In run r18 setup fell from
   # +0.03 ps here to -29.1 ps after routing.
+  # scan_en and scan_mode are constant in high mode, and the resizer leaves
+  # a constant net alone, so the scan-enable tree was repaired only once,
+  # on placement wires in the clock stage: run r19 routed ten of its pins
+  # to 323.9 ps against 320. Its case analysis is lifted for this repair.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -slew_margin 20 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
   repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10
 
   # SRAM clock taps on global-route wires

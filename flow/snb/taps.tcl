@@ -15,6 +15,13 @@ set sram_aim_max  49.0
 set tap_sizes     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
                    BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
+# The sizing on global-route wires also tries the threshold flavours in
+# between. One step of tap_sizes moved a lead by 15 to 20 ps at the small
+# sizes in run r20, against a band of 10 ps, and 14 of 32 SRAM pins ended
+# outside their bands. The clock stage steps through tap_sizes alone.
+set tap_trial_sizes [concat $tap_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_L
+                                        BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}]
+
 # ----------------------------------------------------------------------------
 # Tree queries
 # ----------------------------------------------------------------------------
@@ -105,7 +112,7 @@ proc tap_buffer {pin} {
     return ""
   }
   set buffer [$driver getInst]
-  if {[lsearch -exact $::tap_sizes [[$buffer getMaster] getName]] < 0} {
+  if {[lsearch -exact $::tap_trial_sizes [[$buffer getMaster] getName]] < 0} {
     return ""
   }
   return $buffer
@@ -199,7 +206,7 @@ proc size_sram_taps {} {
   }
 
   set trials {}
-  foreach size $::tap_sizes {
+  foreach size $::tap_trial_sizes {
     dict for {pin tap} $taps {
       [lindex $tap 1] swapMaster [[ord::get_db] findMaster $size]
     }
