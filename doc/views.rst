@@ -212,9 +212,13 @@ equal the slack that the model session found on the routed design, within
 7 Integration constraints
 =========================
 
+7.1 Content
+-----------
+
 ``snb_MODE_CORNER.sdc`` is written by ``flow/snb/views_sdc.tcl`` from the mode's
-SDC as the timer reads it on the routed design, in a session with SS and FF
-loaded. It holds the items below.
+SDC as the timer reads it on the routed design. Each mode and corner has an
+OpenROAD session of its own, in which only that corner's Liberty is loaded,
+with ``snb.spef``. The file holds the items below.
 
 - The block's clocks on its ports with their uncertainties.
 - The exceptions and case analysis that name ports alone, such as the
@@ -228,19 +232,42 @@ loaded. It holds the items below.
 
 Constraints that name cells, pins or the inner ``mem_clk`` concern paths
 inside the block only and are left out. The drivers, loads and derates are
-the SoC's own. The measured latencies are given below.
+the SoC's own. The constraints that the timing model needs inside the block
+(``work/snb_MODE_inner.sdc``) name no corner, so the SS session of each mode
+writes them alone. The SDC is read back with the timing model (section 6.3).
 
-=====  ================  =========  =========
-Mode   Clock             SS (ps)    FF (ps)
-=====  ================  =========  =========
-high   ``mesh_clk``      239.8      167.3
-high   ``mem_clk``       225.4      162.4
-low    ``mesh_clk``      239.8      167.3
-low    ``mem_clk``       224.4      161.4
-shift  ``scan_clk``      307.2      226.0
-=====  ================  =========  =========
+7.2 Latencies
+-------------
 
-The SDC is read back with the timing model (section 6.3).
+The latencies of run r19 are given below in ps. The first column of each
+corner comes from the earlier sessions, which loaded SS and FF together, and
+the second from the sessions with one corner each.
+
+=====  ================  ==========  ==========  ==========  ==========
+Mode   Clock             SS, two     SS, one     FF, two     FF, one
+                         corners     corner      corners     corner
+=====  ================  ==========  ==========  ==========  ==========
+high   ``mesh_clk``      238.8       238.8       165.4       165.4
+high   ``mem_clk``       225.3       228.2       161.9       157.4
+low    ``mesh_clk``      238.8       238.8       165.4       165.4
+low    ``mem_clk``       223.9       226.4       160.5       156.3
+shift  ``scan_clk``      288.3       288.3       207.8       207.8
+=====  ================  ==========  ==========  ==========  ==========
+
+Only ``mem_clk`` moved. With both corners loaded, the timer took the source
+latency of the generated clock, from the PLL port to the merge gate, as the
+earlier of the two corners on early paths and the later of the two on late
+paths. In high mode its rising edge had 12.7 and 30.3 ps there, against
+22.7 and 30.3 ps with SS alone and 12.7 and 16.3 ps with FF alone. The SS
+latency therefore read 2.5 to 2.9 ps low and the FF latency 4.2 to 4.5 ps
+high. The port clocks have no source latency and kept their figures. On r19
+the new files differ from the earlier ones in the ``mem_clk_outside``
+latency alone, and the inner constraints are unchanged.
+
+The high FF latency made the AXI inputs' hold look better than it is. On the
+routed design at FF in high mode, the worst hold slack at an AXI input fell
+from 27.8 to 23.3 ps (``axi_rdata[11]``) with the new file, and that at an
+AXI output rose from 22.1 to 26.6 ps (``axi_wdata[9]``).
 
 8 Pin order
 ===========
@@ -294,10 +321,15 @@ named here.
   and load, so it shows the model exact at those values only.
 - ``make views`` was last run on the routed r19 database, which is not
   signed off (before that, on a copy of r18). From an empty output folder
-  it took about 16 minutes with ``-j2 VIEWS_THREADS=1`` on the shared
-  machine, and every read-back passed: 1,856 pins, 418,485 instances in the
-  GDS and netlists, and 3,472 port slacks (3,476 in shift) within 0.01 ps of
-  the routed design in each of the six models.
+  it took 15 minutes with ``-j2 VIEWS_THREADS=1`` on the shared machine,
+  and every read-back passed: 1,856 pins, 418,485 instances in the GDS and
+  netlists, and 3,472 port slacks (3,476 in shift) within 0.01 ps of the
+  routed design in each of the six models.
+- The model session and the read-back read the same integration SDC, so
+  the slack comparison cannot show a wrong latency in it.
+- ``views_sdc.tcl`` sorts the constraints as ``write_sdc`` writes them. A
+  command that ``write_sdc`` leaves out reaches neither file and stops
+  nothing. A ``set_clock_gating_check`` added to a mode SDC was dropped so.
 
 10 Read-back on bad views
 =========================
@@ -314,3 +346,8 @@ Bad view                                            Result
 ``snb_high_SS.lib`` as ``write_timing_model``       1,824 port slacks differ from the routed design by more than
 writes it, without the fix-up                       1 ps (``axi_araddr[0]`` hold 132.12 ps against 96.35 ps)
 ==================================================  ===========================================================
+
+The SDC sessions stop on a mode SDC that they cannot read cleanly. A copy of
+the high mode's SDC with a false path from a port that does not exist, given
+as ``SDC_HIGH``, stopped the high mode's FF session with ``STA-0366``, and
+``make views`` failed.

@@ -60,15 +60,21 @@ $(VIEWS_DIR)/snb.pins: $(VIEWS_FROM)/snb.odb scripts/pin_order.tcl $(BACK_SETUP)
 	  $(call views_log,pin_order)
 
 # ----------------------------------------------------------------------------
-# Integration SDC, one session a mode with SS and FF loaded
+# Integration SDC, one session a mode and corner
 # ----------------------------------------------------------------------------
+# Only the first corner's session writes the mode's inner constraints, which
+# hold no corner
+VIEW_INNER_CORNER := $(firstword $(VIEW_CORNERS))
+view_inner = $(if $(filter $(VIEW_INNER_CORNER),$(2)),$(VIEWS_WORK)/snb_$(1)_inner.sdc)
+
 define view_sdc
-$(VIEWS_WORK)/snb_$(1)_inner.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/snb_$(1)_$(corner).sdc) &: \
+$(VIEWS_DIR)/snb_$(1)_$(2).sdc $(call view_inner,$(1),$(2)) &: \
     $(VIEWS_FROM)/snb.odb $(VIEWS_DIR)/snb.spef constraints/snb_$(1).sdc $(BACK_SDC) flow/snb/views_sdc.tcl \
     $(BACK_SETUP) | $(VIEWS_WORK) $(VIEWS_LOGS)
-	MODE=$(1) $$(views_openroad) flow/snb/views_sdc.tcl $$(call views_log,sdc_$(1))
+	MODE=$(1) CORNER=$(2) INNER_SDC=$(call view_inner,$(1),$(2)) $$(views_openroad) flow/snb/views_sdc.tcl \
+	  $$(call views_log,sdc_$(1)_$(2))
 endef
-$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(mode))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,$(mode),$(corner)))))
 
 # ----------------------------------------------------------------------------
 # Timing models, one session a mode and corner

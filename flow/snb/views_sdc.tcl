@@ -1,23 +1,24 @@
 # ============================================================================
 # views_sdc.tcl
-# Integration constraints of one mode, measured on the routed design
+# Integration constraints of one mode and corner on the routed design
 # ============================================================================
 
-set corners {SS FF}
+# One corner a session. With SS and FF loaded together, the timer mixed the
+# two corners in the source latency of the generated mem_clk.
+set corner $::env(CORNER)
 source flow/snb/setup.tcl
 
 set mode      [env_or MODE high]
 set from_dir  [env_or VIEWS_FROM $build_dir/final]
 set views_dir [env_or VIEWS_DIR $build_dir/views]
 set work_dir  [env_or VIEWS_WORK $views_dir/work]
+set inner_sdc [env_or INNER_SDC ""]
 file mkdir $views_dir $work_dir
 
 set sdc [dict get [list high $sdc_high low $sdc_low shift $sdc_shift] $mode]
 
 read_db $from_dir/snb.odb
-foreach corner $corners {
-  read_spef -corner $corner $views_dir/snb.spef
-}
+read_spef $views_dir/snb.spef
 
 # The clock ports get no driving cell. write_timing_model would add its delay
 # to every arc of the model, and the latencies below are taken from the port.
@@ -39,7 +40,7 @@ read_sdc_checked $sdc
 # ----------------------------------------------------------------------------
 # Constraints as the timer holds them
 # ----------------------------------------------------------------------------
-set written $work_dir/snb_${mode}_block.sdc
+set written $work_dir/snb_${mode}_${corner}_block.sdc
 write_sdc -no_timestamp -digits 4 $written
 
 set stream [open $written]
@@ -78,9 +79,7 @@ foreach line [split $text \n] {
   if {[regexp {^set_(input|output)_delay .* -clock \[get_clocks \{(\S+)\}\] .*-reference_pin } $line -> side clock]} {
     if {![dict exists $virtual $clock]} {
       dict set virtual $clock ${clock}_outside
-      foreach corner $corners {
-        dict set latency $clock $corner [mean_clock_arrival $clock $corner]
-      }
+      dict set latency $clock [mean_clock_arrival $clock]
     }
   }
 }
@@ -191,7 +190,7 @@ proc port_patterns {ports} {
 }
 
 # ----------------------------------------------------------------------------
-# Integration SDC, one file per corner
+# Integration SDC
 # ----------------------------------------------------------------------------
 proc clock_period {name} {
   return [sta::time_sta_ui [[sta::find_clock $name] period]]
@@ -220,65 +219,63 @@ proc port_list {patterns} {
   return "\[get_ports {[join $lines " \\\n    "]}\]"
 }
 
-foreach corner $corners {
-  set path $views_dir/snb_${mode}_${corner}.sdc
-  set out [open $path w]
-  puts $out "# [string repeat = 76]"
-  puts $out "# snb_${mode}_${corner}.sdc"
-  puts $out "# Integration constraints of snb, $mode mode, $corner corner"
-  puts $out "# [string repeat = 76]"
-  puts $out "# Written by flow/snb/views_sdc.tcl from [file tail $sdc] and the routed"
-  puts $out "# database. Units are ps and fF."
+set path $views_dir/snb_${mode}_${corner}.sdc
+set out [open $path w]
+puts $out "# [string repeat = 76]"
+puts $out "# snb_${mode}_${corner}.sdc"
+puts $out "# Integration constraints of snb, $mode mode, $corner corner"
+puts $out "# [string repeat = 76]"
+puts $out "# Written by flow/snb/views_sdc.tcl from [file tail $sdc] and the routed"
+puts $out "# database. Units are ps and fF."
 
-  ruled $out "Clocks at the ports"
-  foreach line $kept {
-    if {[lindex [split $line] 0] eq "create_clock"} {
-      puts $out [tidy $line]
-    }
+ruled $out "Clocks at the ports"
+foreach line $kept {
+  if {[lindex [split $line] 0] eq "create_clock"} {
+    puts $out [tidy $line]
   }
-  foreach clock $port_clocks {
-    dict for {side value} [dict get $uncertainty $clock] {
-      puts $out "set_clock_uncertainty $side $value \[get_clocks $clock\]"
-    }
+}
+foreach clock $port_clocks {
+  dict for {side value} [dict get $uncertainty $clock] {
+    puts $out "set_clock_uncertainty $side $value \[get_clocks $clock\]"
   }
+}
 
-  ruled $out "Mode and exceptions on ports"
-  foreach line $kept {
-    if {[lindex [split $line] 0] ne "create_clock"} {
-      puts $out [tidy $line]
-    }
+ruled $out "Mode and exceptions on ports"
+foreach line $kept {
+  if {[lindex [split $line] 0] ne "create_clock"} {
+    puts $out [tidy $line]
   }
+}
 
-  # Virtual clocks and their budgets
-  dict for {clock name} $virtual {
-    ruled $out "Registers outside the block, $name"
-    puts $out "# The outside registers are clocked at the mean insertion delay of the"
-    puts $out "# block's own $clock registers at this corner. The timing model holds"
-    puts $out "# the block's tree in its arcs."
-    puts $out "create_clock -name $name -period [trim [clock_period $clock]]"
-    puts $out [format "set_clock_latency %.1f \[get_clocks %s\]" [dict get $latency $clock $corner] $name]
-    dict for {side value} [dict get $uncertainty $clock] {
-      puts $out "set_clock_uncertainty $side $value \[get_clocks $name\]"
-    }
-    puts $out ""
-    foreach key [lsort -dictionary [dict keys $budgets]] {
-      lassign $key budget_clock command options value
-      if {$budget_clock eq $name} {
-        puts $out "$command $value -clock $name $options$add_delay [port_list [port_patterns [dict get $budgets $key]]]"
-      }
-    }
+# Virtual clocks and their budgets
+dict for {clock name} $virtual {
+  ruled $out "Registers outside the block, $name"
+  puts $out "# The outside registers are clocked at the mean insertion delay of the"
+  puts $out "# block's own $clock registers at this corner. The timing model holds"
+  puts $out "# the block's tree in its arcs."
+  puts $out "create_clock -name $name -period [trim [clock_period $clock]]"
+  puts $out [format "set_clock_latency %.1f \[get_clocks %s\]" [dict get $latency $clock] $name]
+  dict for {side value} [dict get $uncertainty $clock] {
+    puts $out "set_clock_uncertainty $side $value \[get_clocks $name\]"
   }
-
-  # Budgets against a port clock, as before the tree
+  puts $out ""
   foreach key [lsort -dictionary [dict keys $budgets]] {
     lassign $key budget_clock command options value
-    if {$budget_clock in $port_clocks} {
-      puts $out "$command $value -clock $budget_clock $options$add_delay [port_list [port_patterns [dict get $budgets $key]]]"
+    if {$budget_clock eq $name} {
+      puts $out "$command $value -clock $name $options$add_delay [port_list [port_patterns [dict get $budgets $key]]]"
     }
   }
-  close $out
-  puts "views_sdc: wrote $path"
 }
+
+# Budgets against a port clock, as before the tree
+foreach key [lsort -dictionary [dict keys $budgets]] {
+  lassign $key budget_clock command options value
+  if {$budget_clock in $port_clocks} {
+    puts $out "$command $value -clock $budget_clock $options$add_delay [port_list [port_patterns [dict get $budgets $key]]]"
+  }
+}
+close $out
+puts "views_sdc: wrote $path"
 
 # ----------------------------------------------------------------------------
 # Inner constraints for the timing model
@@ -286,45 +283,45 @@ foreach corner $corners {
 # A clock generated on an inner pin is not a port of the model, so its
 # registers would get no arcs. The model times them from the port clock that
 # the generated clock follows, and the merge gate's other inputs are cut so
-# that no second clock reaches them.
-set model_sdc $work_dir/snb_${mode}_inner.sdc
-set out [open $model_sdc w]
-puts $out "# Inner constraints of snb for the timing model, $mode mode"
-puts $out "set_propagated_clock \[get_clocks {$port_clocks}\]"
-foreach line $inner {
-  set command [lindex [split $line] 0]
-  if {$command eq "set_disable_timing" || ($command eq "set_case_analysis" && ![regexp {get_clocks} $line])} {
-    puts $out $line
-  } elseif {$command eq "create_generated_clock"} {
-    if {![regexp {\-master_clock \[get_clocks \{(\S+)\}\]} $line -> master] ||
-        ![regexp {\[get_pins \{(\S+)\}\]$} $line -> target]} {
-      error "views_sdc: unparsed generated clock: $line"
-    }
-    set master_port [lindex [get_property [get_clocks $master] sources] 0]
-    set gate [get_cells -of_objects [get_pins $target]]
-    foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
-      set reached 0
-      foreach start [sta::get_fanin -to [list $pin] -startpoints_only -flat] {
-        if {$start eq $master_port} {
-          set reached 1
-        }
+# that no second clock reaches them. They name no corner, so one session of
+# the mode writes them.
+if {$inner_sdc ne ""} {
+  set out [open $inner_sdc w]
+  puts $out "# Inner constraints of snb for the timing model, $mode mode"
+  puts $out "set_propagated_clock \[get_clocks {$port_clocks}\]"
+  foreach line $inner {
+    set command [lindex [split $line] 0]
+    if {$command eq "set_disable_timing" || ($command eq "set_case_analysis" && ![regexp {get_clocks} $line])} {
+      puts $out $line
+    } elseif {$command eq "create_generated_clock"} {
+      if {![regexp {\-master_clock \[get_clocks \{(\S+)\}\]} $line -> master] ||
+          ![regexp {\[get_pins \{(\S+)\}\]$} $line -> target]} {
+        error "views_sdc: unparsed generated clock: $line"
       }
-      if {!$reached} {
-        set from [get_property $pin lib_pin_name]
-        set to   [get_property [get_pins $target] lib_pin_name]
-        puts $out "set_disable_timing -from $from -to $to \[get_cells {[get_full_name $gate]}\]"
+      set master_port [lindex [get_property [get_clocks $master] sources] 0]
+      set gate [get_cells -of_objects [get_pins $target]]
+      foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+        set reached 0
+        foreach start [sta::get_fanin -to [list $pin] -startpoints_only -flat] {
+          if {$start eq $master_port} {
+            set reached 1
+          }
+        }
+        if {!$reached} {
+          set from [get_property $pin lib_pin_name]
+          set to   [get_property [get_pins $target] lib_pin_name]
+          puts $out "set_disable_timing -from $from -to $to \[get_cells {[get_full_name $gate]}\]"
+        }
       }
     }
   }
+  close $out
+  puts "views_sdc: wrote $inner_sdc, [llength $inner] inner constraints read"
 }
-close $out
-puts "views_sdc: wrote $model_sdc, [llength $inner] inner constraints read"
 
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
-dict for {clock by_corner} $latency {
-  dict for {corner value} $by_corner {
-    puts [format "FIGURE latency_%s_%s_%s %.1f" $mode $clock $corner $value]
-  }
+dict for {clock value} $latency {
+  puts [format "FIGURE latency_%s_%s_%s %.1f" $mode $clock $corner $value]
 }
