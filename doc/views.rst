@@ -269,6 +269,52 @@ routed design at FF in high mode, the worst hold slack at an AXI input fell
 from 27.8 to 23.3 ps (``axi_rdata[11]``) with the new file, and that at an
 AXI output rose from 22.1 to 26.6 ps (``axi_wdata[9]``).
 
+7.3 Commands written back
+-------------------------
+
+Both files are built from the constraints that ``write_sdc`` writes, and a
+written command that cannot be sorted stops the session. A command that the
+timer accepts but ``write_sdc`` does not write would reach neither file, so
+the session also compares what the mode SDC calls with what is written.
+
+While the mode SDC is read, every command whose name begins with
+``create_``, ``set_``, ``unset_``, ``remove_``, ``reset_``, ``delete_``,
+``group_`` or ``current_`` carries a Tcl execution trace. The trace counts
+each call by command name, in the mode's file and in every file it sources,
+inside loops and procedures too (``at_mean_arrival`` is one), however the
+text is written. A call made from inside another traced command is not
+counted. Every command that was called must appear at least once in the
+written file, or the session stops with the command and the file and line
+of its first call. ``set_thread_count`` and ``set_debug_level`` are exempt,
+because they set up the session and constrain nothing.
+
+Each session prints its counts. Those of r19 at SS are given below, and the
+FF sessions have the same.
+
+==========================  ===========  ===========  ===========
+Command                     high         low          shift
+                            calls/lines  calls/lines  calls/lines
+==========================  ===========  ===========  ===========
+``create_clock``            3 / 3        3 / 3        3 / 3
+``create_generated_clock``  1 / 1        1 / 1        --
+``set_case_analysis``       2 / 2        2 / 2        2 / 2
+``set_clock_uncertainty``   2 / 8        2 / 8        2 / 6
+``set_disable_timing``      --           --           1 / 1
+``set_driving_cell``        1 / 879      1 / 879      1 / 879
+``set_false_path``          6 / 6        6 / 6        --
+``set_input_delay``         36 / 1,746   36 / 1,746   2 / 1,752
+``set_load``                1 / 972      1 / 972      1 / 972
+``set_max_delay``           6 / 6        6 / 6        --
+``set_output_delay``        36 / 1,944   36 / 1,944   2 / 1,944
+``set_propagated_clock``    1 / 4        1 / 4        1 / 3
+``set_timing_derate``       4 / 8        4 / 8        4 / 8
+==========================  ===========  ===========  ===========
+
+With the check in place, every session on r19 passed and wrote the
+integration SDCs, the inner constraints and ``write_sdc``'s own files byte
+for byte as before. A copy of the mode SDC with a ``set_clock_gating_check``
+stops the session (section 10).
+
 8 Pin order
 ===========
 
@@ -327,9 +373,14 @@ named here.
   routed design in each of the six models.
 - The model session and the read-back read the same integration SDC, so
   the slack comparison cannot show a wrong latency in it.
-- ``views_sdc.tcl`` sorts the constraints as ``write_sdc`` writes them. A
-  command that ``write_sdc`` leaves out reaches neither file and stops
-  nothing. A ``set_clock_gating_check`` added to a mode SDC was dropped so.
+- The check of section 7.3 goes by command name. A lost call of a command
+  that is written for its other calls passes unseen, and so does an object,
+  option or value that ``write_sdc`` leaves out of a command it writes.
+  Commands of other names, such as Tcl's own and the queries
+  (``get_ports``), are not traced. A command that ``write_sdc`` writes
+  under another name, and one that undoes a constraint (``unset_`` and the
+  like), is never found in the written file, so an SDC that calls one stops
+  the session until the command is listed as exempt.
 
 10 Read-back on bad views
 =========================
@@ -351,3 +402,19 @@ The SDC sessions stop on a mode SDC that they cannot read cleanly. A copy of
 the high mode's SDC with a false path from a port that does not exist, given
 as ``SDC_HIGH``, stopped the high mode's FF session with ``STA-0366``, and
 ``make views`` failed.
+
+They also stop on a command that ``write_sdc`` does not write back (section
+7.3). Copies of the high mode's SDC were given as ``SDC_HIGH`` with
+``set_clock_gating_check -setup 20 -hold 10``, which the timer accepts
+without a warning, and the high mode's SS constraints were made. On
+``[get_cells u_mem_clk_mux.u_merge]`` in the sourced
+``snb_functional.sdc``, the session stopped with the line below, and make
+failed.
+
+::
+
+  views_sdc: write_sdc wrote back no set_clock_gating_check (called at
+  .../snb_functional.sdc:153), so the integration SDC would lose it
+
+On ``[get_clocks mem_clk]`` at the end of ``snb_high.sdc``, it stopped in
+the same way at ``snb_high.sdc:11``.

@@ -35,7 +35,55 @@ proc set_driving_cell {args} {
 }
 
 set ::clock_tree_built 1
+
+# ----------------------------------------------------------------------------
+# Constraint commands called by the SDC
+# ----------------------------------------------------------------------------
+# Every command named create_, set_, unset_, remove_, reset_, delete_, group_
+# or current_ is traced while the SDC and the files it sources are read. A
+# call made from inside another traced command is not counted. The caller's
+# frame lies two below the trace's own. A call at the top of the mode's file
+# has no file in its frame, because OpenSTA reads that file line by line.
+proc call_enter {name call operation} {
+  if {$::call_depth == 0 && ![dict exists $::called $name]} {
+    set frame [info frame [expr {[info frame] - 2}]]
+    if {[dict exists $frame file]} {
+      dict set ::called_at $name "[dict get $frame file]:[dict get $frame line]"
+    } elseif {[dict exists $frame proc] && [dict get $frame proc] ne "::sta::include_file"} {
+      dict set ::called_at $name "proc [dict get $frame proc]"
+    } else {
+      dict set ::called_at $name "[info script]:$::sta::include_line"
+    }
+  }
+  if {$::call_depth == 0} {
+    dict incr ::called $name
+  }
+  incr ::call_depth
+}
+
+proc call_leave {name call code result operation} {
+  incr ::call_depth -1
+}
+
+set called {}
+set called_at {}
+set call_depth 0
+set traced {}
+foreach command [info commands ::*] {
+  if {[regexp {^::((create|set|unset|remove|reset|delete|group|current)_\S+)$} $command -> name]} {
+    set origin [namespace origin $command]
+    trace add execution $origin enter [list call_enter $name]
+    trace add execution $origin leave [list call_leave $name]
+    lappend traced $origin $name
+  }
+}
+
 read_sdc_checked $sdc
+
+foreach {origin name} $traced {
+  trace remove execution $origin enter [list call_enter $name]
+  trace remove execution $origin leave [list call_leave $name]
+}
 
 # ----------------------------------------------------------------------------
 # Constraints as the timer holds them
@@ -47,6 +95,45 @@ set stream [open $written]
 set text [read $stream]
 close $stream
 regsub -all {\\\n\s*} $text { } text
+
+# ----------------------------------------------------------------------------
+# Every command called is written back
+# ----------------------------------------------------------------------------
+# The check goes by command name, so a lost call of a command that is
+# written for its other calls passes. A command that write_sdc never writes
+# stops the run unless it is listed here with its reason, because the
+# integration SDC is built from the written file alone.
+set unwritten {
+  set_thread_count  {threads of the session, not a constraint}
+  set_debug_level   {messages of the session, not a constraint}
+}
+
+set written_count {}
+foreach line [split $text \n] {
+  set line [string trim $line]
+  if {$line ne "" && [string index $line 0] ne "#"} {
+    dict incr written_count [lindex [split $line] 0]
+  }
+}
+
+if {[dict size $called] == 0} {
+  error "views_sdc: no constraint command was traced while [file tail $sdc] was read"
+}
+
+set lost {}
+foreach name [lsort [dict keys $called]] {
+  set back 0
+  if {[dict exists $written_count $name]} {
+    set back [dict get $written_count $name]
+  }
+  puts [format "views_sdc: %-26s %6d calls %6d written" $name [dict get $called $name] $back]
+  if {$back == 0 && ![dict exists $unwritten $name]} {
+    lappend lost "$name (called at [dict get $called_at $name])"
+  }
+}
+if {[llength $lost] > 0} {
+  error "views_sdc: write_sdc wrote back no [join $lost {, no }], so the integration SDC would lose it"
+}
 
 # ----------------------------------------------------------------------------
 # Clocks of the ports and of the registers
