@@ -21,11 +21,12 @@ if {$stage eq "global"} {
   # M2 carries the followpins and most M1 pin escapes, and M3 the vias down
   # to them. The SRAM pins and their rails sit on M4. The upper layers route
   # close to their nominal capacity.
-  # With 0.50 and 0.35 on M2 and M3, run r20 used M2 to 50% and M3 to 47%
-  # against 20% on M5 and 2% on M7, and the first pass of the detailed
-  # router (r19) left 28,362 markers, most of them on M2 and M3 near pins.
-  set_global_routing_layer_adjustment M2 0.65
-  set_global_routing_layer_adjustment M3 0.50
+  # Run r21a tried 0.65 and 0.50 on M2 and M3 to move demand upward. The
+  # clock nets' estimates on global-route wires then grew (mem_clk late
+  # tail 32.6 to 59.4 ps) and setup before repair fell from -16.2 to -58.8
+  # ps, while r20 routed in detail in five passes with the values below.
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.35
   set_global_routing_layer_adjustment M4 0.25
   set_global_routing_layer_adjustment M5 0.15
   set_global_routing_layer_adjustment M6 0.15
