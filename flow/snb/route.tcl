@@ -23,8 +23,8 @@ if {$stage eq "global"} {
   # close to their nominal capacity.
   # Run r21a tried 0.65 and 0.50 on M2 and M3 to move demand upward. The
   # clock nets' estimates on global-route wires then grew (mem_clk late
-  # tail 32.6 to 59.4 ps) and setup before repair fell from -16.2 to -58.8
-  # ps, while r20 routed in detail in five passes with the values below.
+  # tail 29.1 to 59.4 ps on the same tree), while r20 routed in detail in
+  # five passes with the values below.
   set_global_routing_layer_adjustment M2 0.50
   set_global_routing_layer_adjustment M3 0.35
   set_global_routing_layer_adjustment M4 0.25
