@@ -213,35 +213,61 @@ Each item below also stands in `signoff/pending` with its figure.
 ## Hand-off views
 
 `make views` builds the views of `build/snb/final` into `build/snb/views`
-and reads each back with the tool that will use it; none is committed. On
-the routed r19 database every read-back passed, as listed below. The views
-are described in doc/views.rst.
+and reads each back with the tool that will use it; none is committed.
+`VIEWS_FROM` names another finished database folder and `VIEWS_DIR` another
+output folder. Each OpenROAD session takes `VIEWS_THREADS` threads (2 by
+default), so `make -j2 VIEWS_THREADS=1 views` runs two sessions at a time on
+two threads. From an empty output folder this took 15 minutes on the shared
+machine. The views are described in doc/views.rst.
+
+The integration SDC of each mode and corner is written in an OpenROAD
+session of its own, with only that corner's Liberty and `snb.spef` loaded,
+so the latency of each `CLOCK_outside` virtual clock is that corner's alone.
+With both corners loaded, the timer mixed the corners in the source latency
+of the generated `mem_clk` (doc/views.rst, section 7.2). The SS session of
+each mode also writes the inner constraints that the timing model needs.
+While the mode SDC and the files that it sources are read, every constraint
+command is counted by name. When `write_sdc` writes no command of a name
+that was called, the session stops with the file and line of the first call,
+so a constraint cannot be dropped from the integration SDC unseen.
+
+On the routed r19 database every read-back passed, as listed below.
 
 | View | Read back by | Result on r19 |
 |---|---|---|
 | `snb.gds`, with fill | KLayout | 418,485 instances, 16 register files without layout (the kit has no GDS for them) |
 | `snb.lef`, the L with pins and obstructions per layer | OpenROAD, with the netlists | 1,856 pins, ports match the netlist |
 | `snb.v`, `snb_pg.v` | OpenROAD (read_lef, read_verilog, link) | instance counts match the database |
-| `snb.spef` (one extraction rule set serves SS, TT and FF) | OpenSTA, in every model session | every loaded driver annotated |
-| `snb_MODE_CORNER.lib` and `_min.lib`, high, low and shift at SS and FF | OpenSTA timing a wrapper that instantiates snb | every port slack within 0.01 ps of the routed design |
-| `snb_MODE_CORNER.sdc` | OpenSTA, with the Liberty | read without error |
+| `snb.spef` (one extraction rule set serves SS, TT and FF) | OpenROAD, in every model session | every driver with a load annotated |
+| `snb_MODE_CORNER.lib` and `_min.lib`, high, low and shift at SS and FF | OpenSTA timing a wrapper that instantiates snb (`tests/cases/snb_wrapper.v`) | 3,472 port slacks (3,476 in shift) within 0.01 ps of the routed design |
+| `snb_MODE_CORNER.sdc` | The writing session, then OpenSTA with the Liberty | every constraint command of the mode SDC written back (12 names in high and low, 10 in shift); read with no warning |
 | `snb.pins`, the pin order along the six edges | OpenROAD, against the LEF | every pin found on its edge |
 
-Not read back or not modelled: DRC and LVS of the views (sign-off runs
-them on the same GDS), antenna figures in the abstract, the asynchronous
-inputs' 800 ps bound (the model cannot leave out clock latency), and input
-transitions other than the model's 20 ps.
+Not read back or not modelled: DRC and LVS of the views (sign-off runs them
+on the same GDS), antenna figures in the abstract, the asynchronous inputs'
+800 ps bound (the model cannot leave out clock latency), input transitions
+other than the model's 20 ps and output loads other than 5 fF. A tool that
+reads `snb_MODE_CORNER.lib` without its `_min` library times hold at the
+outputs with the latest arrivals. The model session and the read-back read
+the same integration SDC, so the slack comparison cannot show a wrong
+latency in it. The SDC check goes by command name, so a lost call of a
+command that is written for its other calls passes unseen, and so does an
+option or value that `write_sdc` leaves out.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the function
-checks of the sign-off command (lock, design, bench, coverage, mutants), the
-SEC-DED unit test and the clock mux netlist simulation beside the flow
-through global placement and scan stitching (`make gpl`). It then runs the
-floorplan and scan check and the early sign-off run on that database side
-by side, and ends with a line `ci: N passed, N failed in M minutes`. From an
-empty build it took 37 minutes on eight cores of a shared machine, 8 of them
-in synthesis and 22 in global placement.
+The test command is `make ci`, which `.ci/run` calls after it installs
+Icarus Verilog, make and Python 3 from Debian where they are missing. It
+runs the function checks of the sign-off command (lock, design, bench,
+coverage, mutants), the SEC-DED unit test and the clock mux netlist
+simulation beside the flow through global placement and scan stitching
+(`make gpl`). It then runs the floorplan and scan check and the early
+sign-off run on that database side by side, and ends with a line
+`ci: N passed, N failed in M minutes`. From an empty build it took 37
+minutes on eight cores of a shared machine, 8 of them in synthesis and 22
+in global placement.
+
+The targets are listed below. `make` alone runs `make place`.
 
 | Target | What it does |
 |---|---|
@@ -251,60 +277,107 @@ in synthesis and 22 in global placement.
 | `make gpl` | Scan swap, global placement, stitching and legalization into `build/snb/gpl.odb`, the database that CI checks |
 | `make place` | Scan swap, placement, stitching, repair, reports in high and low |
 | `make check` | Floorplan, pin, macro, supply-contact and scan rules on `build/snb/gpl.odb` (`CHECK_DB=build/snb/place.odb` for the full placement) |
-| `make bench` | `signoff run signoff/snb.toml --only lock,design,bench,coverage,mutants` |
-| `make early` | `signoff run signoff/snb.toml --early` on the same database |
+| `make image` | Picture of the placed design, `build/snb/place.png`, drawn by KLayout from the DEF |
+| `make power-sources` | Bump feed points from the floorplan into `signoff/snb_power.toml`, which is committed |
+| `make bench` | `signoff run signoff/snb.toml --only lock,design,bench,coverage,mutants` into `build/signoff_bench` |
+| `make early` | `signoff run signoff/snb.toml --early` on the database of `make check`, into `build/signoff_early` |
 | `make model` | Both Murphi models (Rumur); not part of CI |
-| `make unit`, `make clk-mux` | SEC-DED unit test, clock mux netlist simulation |
-| `make cts`, `make grt`, `make route`, `make finish` | Clock trees and repair in each mode, global route with repair, detailed route, fill and views of the routed design in `build/snb/finish` |
-| `make final` (or `make eco`), `make gds` | Timing ECO steps on the routed database (`ECO_STEPS`, for example `high:SS high:FF shift:FF`: setup and slew with SS loaded, hold with FF alone; empty by default, see the open items), whose last step gives `build/snb/final`, then its GDS |
+| `make unit`, `make clk-mux` | SEC-DED unit test; clock mux simulation of `rtl/snb_clk_mux.sv` synthesized to cells, without delays |
+| `make cts`, `make grt`, `make route`, `make finish` | Clock trees and repair in each mode, global route with repair, detailed route, then fill and the database, DEF, netlists and SPEF of the routed design in `build/snb/finish` |
+| `make final` (or `make eco`), `make gds` | Timing ECO steps on the routed database (`ECO_STEPS`, in the sequence `high:SS low:SS high:FF shift:FF`: slew in every step, setup with SS loaded, hold with FF alone; empty by default, see the open items), whose last step gives `build/snb/final`, then its GDS |
 | `make views` | Hand-off views from `build/snb/final` into `build/snb/views`, each read back (doc/views.rst) |
 | `make clock_report` | Insertion and skew per domain from the final database, every mode at SS and FF |
-| `make signoff` | Builds snb from synthesis to GDS, runs `signoff run signoff/snb.toml --record` into `build/signoff_full`, then the own checks; fails if either fails |
+| `make signoff` | Builds snb from synthesis to GDS, runs `signoff run signoff/snb.toml --record` into `build/signoff_full`, which writes the run's figures to `runs/signoff.csv`, then the own checks; fails if either fails |
 | `make own` | The own checks alone on `build/snb/final`: scan shift, four-state reset simulation, clock tree report, SLVT share, utilization of the L, clock mux with routed delays |
+| `make clean` | Removes the stage databases (`build/snb/*.odb`), the input lists, the placement outputs, the reports and the logs beside them; the folders `synth/`, `logs/`, `scan/`, `finish/`, `final/` and `views/` stay |
 
-A stage reruns when the content of its inputs changes. `build/` may be a link
-to a folder elsewhere.
+From synthesis to placement a stage reruns when the content of its inputs
+changes, since make compares their hashes (`build/snb/*.inputs`). From the
+clock trees on, and for the views, make compares file times. `build/` may be
+a link to a folder elsewhere.
+
+The thread count of each stage is set by the variables below.
+
+| Variable | Default | Used by |
+|---|---|---|
+| `SYNTH_THREADS` | 4 | `make synth` |
+| `THREADS` | 8 | `make floorplan`, `drop`, `gpl`, `place`, `check`, `own`, `signoff` (own checks) |
+| `FLOW_THREADS` | 6 | `make cts`, `grt`, `finish`, `clock_report` |
+| `ROUTE_THREADS` | 8 | `make route`, `final` |
+| `VIEWS_THREADS` | 2 | each session of `make views` |
+
+The views, the own checks and `make clock_report` read what the finished
+flow leaves: `snb.odb`, `snb.def`, `snb.v`, `snb_pg.v`, `snb.spef` and
+`snb.gds` in `build/snb/final`, and the chain report
+`build/snb/scan/chains.txt`, which scan stitching writes in `make gpl` and
+`make place`. A `final/` folder that is copied in from another build has no
+earlier stages behind it, so `make views` and `make clock_report` would
+first run the whole flow from synthesis to rebuild it. Mark the copy as old
+to avoid that, for example
+`make -o build/snb/final/snb.odb -o build/snb/final/snb.gds views` and
+`make -o build/snb/final/snb.odb clock_report`. A `VIEWS_FROM` folder
+other than `build/snb/final` is always taken as it stands, and `make own`
+never starts the flow.
 
 ## Own checks
 
 Each check that the project writes for itself was seen to fail once on a bad
-input, as listed below. None of them repeats a check of the sign-off command,
-except that the floorplan check's supply-contact rule finds on the placed
-database the pin shorts that sign-off's routing and lvs checks find only
-after routing.
+input, as listed below. None of them repeats a check of the sign-off
+command, except that the floorplan check's supply-contact rule finds on the
+placed database the pin shorts that sign-off's routing and lvs checks find
+only after routing. `make own` runs the six checks on the final database,
+each ending in a line `own: NAME PASS` or `FAIL` with its figure, and then
+`own: N passed, N failed`, and fails if any check fails. On r19 it gives 4
+passed and 2 failed, `clock_tree` (skew) and `clk_mux` (468.6 ps), both in
+the open items, and `make clock_report` fails on the same skew.
+`make signoff` runs the same checks after the sign-off command, and
+`make ci` runs the unit test, the clock mux simulation and the floorplan and
+scan check.
 
 | Check | Command | Bad input that made it fail |
 |---|---|---|
 | SEC-DED unit test | `make unit` | A poison mark equal to a code column (48 failures) |
 | Clock mux netlist simulation | `make clk-mux` | Enable flops on the rising edge (0 ps high pulse) and the cross-feedback removed (3 ps low pulse) |
-| Four-state simulation | `tests/xprop/run.sh` | A valid register without its reset (four unknown outputs) |
+| Four-state simulation | `tests/xprop/run.sh [RTL_DIR [OUT_DIR]]` | A valid register without its reset (four unknown outputs) |
 | Floorplan and scan check | `make check` | A write buffer turned R90 and `axi_arid[0]` moved to the north edge (6 faults); the unfrozen 267.84 by 133.92 um die (4 outline faults); the routed r19 database (11 signal pins touching VSS wires) |
-| Scan shift simulation | `tests/scan/scan_shift.sh` | A broken chain and a missing file, on a small design |
-| Clock tree report | `scripts/clock_report.tcl` | Arrival files with a missing section, an unparsed line and limits exceeded |
+| Scan shift simulation | `tests/scan/scan_shift.sh NETLIST [CHAIN_REPORT]` | A broken chain and a missing file, on a small design |
+| Clock tree report | `make clock_report` (`scripts/clock_report.tcl`) | Arrival files with a missing section, an unparsed line and limits exceeded |
 | SLVT share, utilization of the L | `scripts/final_checks.tcl` | SLVT limit set below the measured share |
 | Clock mux with routed delays | `tests/clk_mux/run.sh DATABASE [SPEF]` | An SDF path or instance that does not match; a 458.8 ps pulse on the placed netlist |
 | Murphi models | `make model` | Each rule broken in turn (table in doc/protocol_models.rst) |
-| Hand-off views and their read-back | `make views` | A LEF cut to 700,000 bytes and a Liberty file cut to 400,000 bytes (make stops with exit 2) |
+| Hand-off views and their read-back | `make views` | A LEF cut to 700,000 bytes and a Liberty file cut to 400,000 bytes (make stops with exit 2); a Liberty file without its fix-up (1,824 port slacks off by more than 1 ps); a mode SDC with a false path from a missing port (`STA-0366`), and one with a `set_clock_gating_check` in `snb_functional.sdc` or `snb_high.sdc` (the SDC session stops with its file and line) |
 | Write rate at a 63-cycle hold | bench `write_hold63` | A B latency of 42 under the old count of the hold (62.02 cycles, BENCH FAIL) |
 
 ## Tools
 
-The project needs the machine's `signoff` command (the sign-off), OpenROAD,
-Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout, the ASAP7
-platform at `$FLOW_HOME/platforms/asap7`, and Rumur (Debian package `rumur`)
-for `make model`. Only a SIGNOFF PASS of `signoff run signoff/snb.toml` signs
-the block off.
+The project needs the machine's `signoff` command (the sign-off), whose
+`/opt/signoff/sdc.tcl` the mode SDCs source for their port budgets,
+OpenROAD, OpenSTA (`sta`) for the read-back of the timing models, Yosys with
+`read_slang`, Verilator 5, Icarus Verilog 13, KLayout and a Python 3 with
+its `klayout` module (given as `PYTHON_EXE`, `python3` by default), GNU make
+4.3 or later for the grouped targets of `flow/views.mk`, the ASAP7 platform
+at `$FLOW_HOME/platforms/asap7`, and Rumur (Debian package `rumur`) for
+`make model`, which installs it with apt-get when it is missing. The machine
+has OpenROAD 26Q2, OpenSTA 3.1.0, Yosys 0.69, Verilator 5.046, Icarus
+Verilog 13.0, KLayout 0.30.8 and GNU make 4.4.1. Only a SIGNOFF PASS of
+`signoff run signoff/snb.toml` signs the block off.
 
 ## Layout of the repository
 
-| Folder | Contents |
+The files are arranged as listed below.
+
+| Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
+| `design.json` | Top module, RTL and testbench files, clocks and resets, read by make, the sign-off command and the four-state simulation |
 | `sim/` | Simulation models of the three register files |
 | `tb/`, `model/` | Top-level testbench and its reference model; `model/murphi/` holds the protocol models |
-| `tests/` | Unit test, clock-mux and four-state simulations, scan shift simulation, Murphi counterexample cases |
-| `constraints/` | SDC for each mode |
-| `flow/` | Tcl flow library and per-block stage scripts |
-| `signoff/` | Sign-off configuration, locked limits, pending list |
-| `doc/` | Specification, interface, integration notes, review table, protocol models |
+| `tests/` | Unit test, clock-mux and four-state simulations, scan shift simulation; `tests/cases/` holds the Murphi counterexample cases and the wrapper that the views read-back times |
+| `constraints/` | SDC for each mode; high and low source `snb_functional.sdc` |
+| `flow/` | Make rules (`*.mk`), synthesis, scan and bump feed point scripts, the Tcl flow library (`flow/lib/`) and the stage and view scripts of snb (`flow/snb/`) |
+| `scripts/` | Floorplan and scan check, clock report, SLVT and utilization check and the script that runs the own checks; CI steps, pin order and GDS writer |
+| `signoff/` | Sign-off configuration, locked limits, bump feed points, pending list |
+| `doc/` | Specification, interface, integration notes, hand-off views, review table, protocol models, layout pictures |
 | `runs/` | Table of runs and a record of each run that decided something |
+| `.ci/run` | CI entry point, which calls `make ci` |
+| `build/` | Build output, not committed; may be a link |
