@@ -134,7 +134,7 @@ clock_report: $(BACK_FINAL)/snb.odb scripts/clock_report.tcl
 	  for corner in $(CLOCK_CORNERS); do \
 	    MODE=$$mode CORNER=$$corner $(back_openroad) scripts/clock_report.tcl \
 	      > $(BACK_LOGS)/clock_$${mode}_$${corner}.log 2>&1 || status=1; \
-	    sed -n '/^Clock trees/,/^clock_report/p' $(BACK_LOGS)/clock_$${mode}_$${corner}.log; \
+	    sed -n '/^Clock trees/,$$p' $(BACK_LOGS)/clock_$${mode}_$${corner}.log | grep -v '^CLOCK FAIL\|^Error' || true; \
 	    grep -h '^CLOCK FAIL\|^Error' $(BACK_LOGS)/clock_$${mode}_$${corner}.log || true; \
 	  done; \
 	done; \
