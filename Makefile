@@ -4,6 +4,7 @@
 # ============================================================================
 
 THREADS  ?= 8
+SIGNOFF_JOBS ?= 12
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 BUILD    := build/snb
@@ -133,7 +134,7 @@ clean:
 # run's figures go to runs/signoff.csv.
 signoff: $(BACK_FINAL)/snb.gds
 	status=0; \
-	signoff run signoff/snb.toml --record --out build/signoff_full || status=1; \
+	signoff run signoff/snb.toml --record -j $(SIGNOFF_JOBS) --out build/signoff_full || status=1; \
 	THREADS=$(THREADS) sh scripts/own_checks.sh || status=1; \
 	exit $$status
 
