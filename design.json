@@ -77,6 +77,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": [
+      "SNB_UPSET"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=write_hold63",

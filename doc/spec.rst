@@ -208,9 +208,11 @@ NDERR data use the same arbiter and flit register.
 
 Each 64-bit word is stored with 8 side bits (byte parity in the read buffer,
 byte enables in the write buffer) and 8 SEC-DED check bits over the 72 bits,
-which is 80 bits per word and 320 bits per row. Byte parity is computed from
-R data in the memory domain and stored under SEC-DED, so the return path only
-corrects and never regenerates parity.
+which is 80 bits per word and 320 bits per row. Word w holds bits 80w to
+80w+79 of its row as {check, side, data}, and macro m of the five holds bits
+64m to 64m+63. Byte parity is computed from R data in the memory domain and
+stored under SEC-DED, so the return path only corrects and never regenerates
+parity.
 
 A poisoned word is stored with an unused odd-weight syndrome as its mark. A
 single upset of such a word gives the mark XOR one odd-weight column, which is

@@ -325,6 +325,11 @@ package snb_ref_pkg;
     bit           hold_data;
     bit           reverse_data;
 
+    // Bits flipped in the buffer row of each word of the line, as stored
+    // {check, side, data}, for a write in the write buffer and for a read in
+    // the read buffer
+    logic [79:0]  upset[8];
+
     // Normal outcome
     rsp_expect_t  rsp[$];
     dat_expect_t  dat[$];
@@ -409,6 +414,9 @@ package snb_ref_pkg;
       t_aw            = 0;
       t_b             = 0;
       t_comp          = 0;
+      foreach (upset[i]) begin
+        upset[i] = '0;
+      end
       foreach (cfg_before[i]) begin
         cfg_before[i] = '0;
       end
@@ -649,6 +657,8 @@ package snb_ref_pkg;
         logic [255:0] data;
         logic [255:0] care;
         logic [3:0]   poison;
+        logic [3:0]   corrected;
+        logic [3:0]   uncorrectable;
         chunk  = first ^ k[0];
         data   = image_data[r.line][256*chunk +: 256];
         care   = byte_mask(image_known[r.line][32*chunk +: 32]);
@@ -658,12 +668,25 @@ package snb_ref_pkg;
           care   = '1;
           poison = '0;
         end
-        if (k == 0 && inject == 2'd2) begin
-          poison[0]     = 1'b1;
+
+        // Upsets, injected or in the row
+        // A single upset is corrected unless the word is already poisoned.
+        for (int w = 0; w < 4; w++) begin
+          int flips;
+          flips = $countones(r.upset[4*chunk + w]);
+          if (k == 0 && w == 0) begin
+            flips += int'(inject);
+          end
+          uncorrectable[w] = flips == 2 || (flips == 1 && poison[w]);
+          corrected[w]     = flips == 1 && !poison[w];
+        end
+        poison = poison | uncorrectable;
+        if (uncorrectable != '0) begin
           cfg_reg[2][2] = 1'b1;
           count(4);
           cfg_reg[6]    = {16'h0, r.flit.addr};
-        end else if (k == 0 && inject == 2'd1) begin
+        end
+        if (corrected != '0) begin
           cfg_reg[2][1] = 1'b1;
           count(3);
         end
@@ -701,6 +724,7 @@ package snb_ref_pkg;
       for (int k = 0; k < r.flits; k++) begin
         w_beat_t    beat;
         logic [3:0] bad_words;
+        logic [3:0] uncorrectable;
         bit         half;
         half       = (r.flits == 2) ? k[0] : r.flit.addr[5];
         beat.strb  = r.wbe[32*half +: 32];
@@ -710,8 +734,19 @@ package snb_ref_pkg;
           cfg_reg[2][0] = 1'b1;
           count(5);
         end
-        if (half == injected_flit && cfg_reg[1][1:0] == 2'd2) begin
-          bad_words[0]  = 1'b1;
+
+        // Upsets, injected or in the row
+        // A single upset is corrected unless the word is already poisoned.
+        for (int w = 0; w < 4; w++) begin
+          int flips;
+          flips = $countones(r.upset[4*half + w]);
+          if (half == injected_flit && w == 0) begin
+            flips += int'(cfg_reg[1][1:0]);
+          end
+          uncorrectable[w] = flips == 2 || (flips == 1 && bad_words[w]);
+        end
+        if (uncorrectable != '0) begin
+          bad_words     = bad_words | uncorrectable;
           wbuf_ue       = 1;
           cfg_reg[2][3] = 1'b1;
           count(4);

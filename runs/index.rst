@@ -10,7 +10,8 @@ From r13 on, slack is read after the repair of the stage. A (GR) marks slack
 at global-route parasitics, and the DRC column of r14 counts router markers after two iterations.
 r17 and r18 give the sign-off command's own slack (SS for setup, the worst corner and
 mode for hold) on the extracted routed design, and router markers in the DRC
-column.
+column. The r20 sign-off row rests on the lines that its run printed before a
+stop of the machine cut it off, and r21a gives setup before repair.
 
 ========  =================  ============  ==========  =========  ======  ========  ======  ===============  ===================================
 Run       RTL commit         Stage         WNS (ps)    TNS (ns)   Hold    Overflow  DRC     Cells / insts    Record
@@ -35,7 +36,12 @@ r19       1030cf1, fa37702   global route  +7.17 (GR)  0.00 (GR)  +14.67  0     
 r19       (r19 db)           sign-off      +23.1       0.00       -8.8    0         0       83,463 placed    r19_route_signoff.rst
 r19 ECO   (r18, r19 db)      ECO trial     +23.1 est   0.00       +20.2   n/a       57      n/a              r19_eco.rst
 r19 taps  (r19 db copy)      global route  +6.76 (GR)  0.00 (GR)  +14.51  n/a       n/a     n/a              r19_tap_sizing.rst
-r20       bf95452, 72bf6e9   global route  running     n/a        n/a     n/a       n/a     83,426 placed    r20_frozen_outline.rst
+r20       bf95452, 72bf6e9   global route  +30.11 (GR) 0.00 (GR)  +12.12  0         n/a     83,426 placed    r20_frozen_outline.rst
+r20       (r20 db)           sign-off      met         0.00       met     0         0       83,426 placed    r20_route.rst
+r20 ECO   (r20 db copy)      ECO proof     n/a         n/a        +7.0    n/a       0       +1 buffer        r20_route.rst
+r21a      57b1682 (r21 db)   global route  -58.78 pre  n/a        n/a     0         n/a     83,432 placed    r21a_layer_adjustment.rst
+r21       57b1682, 7d4de11   global route  +29.84 (GR) 0.00 (GR)  +12.97  0         n/a     83,432 placed    r21_crossing_cells.rst
+r22       ae8623d            release       running     n/a        n/a     n/a       n/a     n/a              r22_release.rst
 ========  =================  ============  ==========  =========  ======  ========  ======  ===============  ===================================
 
 Stage times are given below for the last two runs, in seconds of wall

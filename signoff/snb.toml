@@ -37,7 +37,10 @@ sdc  = ["constraints/snb_shift.sdc"]
 # Register files
 # ----------------------------------------------------------------------------
 # The platform's fakeregfile models have other ports, so each takes the
-# project's own model.
+# project's own model. With SNB_UPSET defined (the bench's defines in
+# design.json) the data buffer models also take row upsets that the
+# testbench arms, in RTL and netlist runs alike, since they find their macro
+# by instance path.
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]

@@ -3,6 +3,10 @@
 // Simulation model of the 128x64 two-port register file
 // ============================================================================
 
+`ifdef SNB_UPSET
+`include "sim/snb_upset_pkg.svh"
+`endif
+
 module fakeregfile_128x64 (
   input  wire        wclk,
   input  wire        wen_in,
@@ -17,10 +21,39 @@ module fakeregfile_128x64 (
 
   reg [63:0] mem [0:127];
 
+  // Testbench upsets
+`ifdef SNB_UPSET
+  // The testbench arms a flip mask for one row of a data buffer macro, and it
+  // lands on the next write to that row. Netlists keep the instance path as
+  // an escaped name, so the macro is found the same way in RTL and gates.
+  integer upset_macro = -1;
+
+  initial begin : g_upset_name
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 15 < path.len(); i++) begin
+      if (path.substr(i, i + 14) == "u_rbuf.g_macro[" && path[i + 15] >= "0" && path[i + 15] <= "9") begin
+        upset_macro = path[i + 15] - "0";
+      end
+    end
+    if (upset_macro >= 0) begin
+      snb_upset_pkg::macros[snb_upset_pkg::key(1, upset_macro, 0)] = 1'b1;
+    end
+  end
+
+  function [63:0] upset_flips(input [6:0] row);
+    upset_flips = (upset_macro >= 0) ? snb_upset_pkg::take(1, upset_macro, row) : 64'd0;
+  endfunction
+`else
+  function [63:0] upset_flips(input [6:0] row);
+    upset_flips = 64'd0;
+  endfunction
+`endif
+
   // Masked write
   always @(posedge wclk) begin
     if (wen_in) begin
-      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      mem[waddr_in] <= ((mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in)) ^ upset_flips(waddr_in);
     end
   end
 

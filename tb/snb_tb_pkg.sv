@@ -300,6 +300,29 @@ package snb_tb_pkg;
     endfunction
 
     // ==========================================================================
+    // Scoreboard: upsets in the data buffers
+    // ==========================================================================
+
+    // A row holds the four 80-bit words of one half of a line, word 0 lowest,
+    // and macro m holds bits 64m to 64m+63 of the row.
+    function void arm_upsets(snb_ref_req r, int buffer, int row, bit half);
+      logic [319:0] flips;
+      for (int w = 0; w < 4; w++) begin
+        flips[80*w +: 80] = r.upset[4*half + w];
+      end
+      for (int m = 0; m < 5; m++) begin
+        if (flips[64*m +: 64] != '0) begin
+          check(!snb_upset_pkg::armed.exists(snb_upset_pkg::key(buffer, m, row)),
+                $sformatf("%s: buffer %0d macro %0d row %0d armed twice", r.describe(), buffer, m, row));
+          snb_upset_pkg::armed[snb_upset_pkg::key(buffer, m, row)] = flips[64*m +: 64];
+          if (verbose) begin
+            $display("%0t upset armed in buffer %0d macro %0d row %0d: %h", $time, buffer, m, row, flips[64*m +: 64]);
+          end
+        end
+      end
+    endfunction
+
+    // ==========================================================================
     // Scoreboard: TXRSP and TXDAT
     // ==========================================================================
 
@@ -347,6 +370,13 @@ package snb_tb_pkg;
         r.t_dbid   = $realtime;
         r.dbid     = int'(f.dbid);
         r.has_dbid = 1;
+        if (r.kind == KIND_WRITE && !r.cancel) begin
+          for (int half = 0; half < 2; half++) begin
+            if (r.flits == 2 || r.flit.addr[5] == half[0]) begin
+              arm_upsets(r, 0, {r.dbid[4:0], half[0]}, half[0]);
+            end
+          end
+        end
         if (!r.hold_data) begin
           queue_write_data(r);
         end
@@ -562,6 +592,11 @@ package snb_tb_pkg;
         fresh_transfer("AR");
       end
       r.ar_seen = 1;
+      for (int half = 0; half < 2; half++) begin
+        if (a.len == 8'd1 || r.flit.addr[5] == half[0]) begin
+          arm_upsets(r, 1, {id[5:0], half[0]}, half[0]);
+        end
+      end
       r_beats[id] = 0;
       ar_by_id[id].push_back(r);
     endfunction

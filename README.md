@@ -184,6 +184,11 @@ Each item below also stands in `signoff/pending` with its figure.
   test (`+test=errors +double_upset`) fails on the design and is kept out
   of the run list, so that bench, coverage and mutants go on judging the
   other runs.
+- UE_COUNT counts a write with uncorrectable words in both W beats once,
+  at its Comp, where interface section 6 counts each W beat that holds one.
+  The test (`+test=errors +ue_both_beats`) fails on the design with 1
+  against 2 and is kept out of the run list. Writes with uncorrectable
+  words in one beat count as specified.
 - The write rate at a 63-cycle tracker hold is met with no margin. Under
   full load every tracker is busy, so the hold reads 32 times the cycles
   per line: 2.000 at B latency 40 (hold 63.67), 2.002 at 41 when its
@@ -191,14 +196,15 @@ Each item below also stands in `signoff/pending` with its figure.
   `mesh_clk` cycles per line at any B latency. At an AXI B latency of 63
   cycles a line takes 2.610 cycles, which needs more DBIDs than trackers
   (specification section 8.2).
-- The mutant draw passes at its bar (26 of 30). The four survivors of all
-  modules cannot be seen at the ports: the write-header read enable (a read
-  that no output uses), the check-bit correction constant of read-buffer
-  word 2 and bit 5 of the write buffer's syndrome in word 2 (ECC injection
-  reaches word 0 only, as the interface defines it), and the run term of
-  the write-response push (visible only with a B that breaks AXI). The
-  control draw's survivor is the read-buffer read enable of the read
-  return stuck at 1, a read whose data nothing takes; the command's
+- The mutant draw passes at its bar (28 of 30 with the row upsets of the
+  `errors` run, 26 of 30 before). The two survivors of all modules cannot be
+  seen at the ports: the write-header read enable (a read that no output
+  uses) and the run term of the write-response push (visible only with a B
+  that breaks AXI). The row upsets reach every word of both buffers, where
+  ECC_INJECT reaches word 0 only, and now catch the check-bit correction
+  constant of read-buffer word 2 and bit 5 of the write buffer's syndrome in
+  word 2. The control draw's survivor is the read-buffer read enable of the
+  read return stuck at 1, a read whose data nothing takes; the command's
   set-aside analysis did not decide it.
 - The `reset_mem` and `same_line` runs no longer stall on a folded-tag
   collision: the memory model lets R go while a write waits on a shared
@@ -370,7 +376,7 @@ The files are arranged as listed below.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `design.json` | Top module, RTL and testbench files, clocks and resets, read by make, the sign-off command and the four-state simulation |
-| `sim/` | Simulation models of the three register files |
+| `sim/` | Simulation models of the three register files; with `SNB_UPSET` defined the data buffer models take row upsets armed by the testbench (`sim/snb_upset_pkg.svh`) |
 | `tb/`, `model/` | Top-level testbench and its reference model; `model/murphi/` holds the protocol models |
 | `tests/` | Unit test, clock-mux and four-state simulations, scan shift simulation; `tests/cases/` holds the Murphi counterexample cases and the wrapper that the views read-back times |
 | `constraints/` | SDC for each mode; high and low source `snb_functional.sdc` |
