@@ -40,7 +40,7 @@ r20       bf95452, 72bf6e9   global route  +30.11 (GR) 0.00 (GR)  +12.12  0     
 r20       (r20 db)           sign-off      met         0.00       met     0         0       83,426 placed    r20_route.rst
 r20 ECO   (r20 db copy)      ECO proof     n/a         n/a        +7.0    n/a       0       +1 buffer        r20_route.rst
 r21a      57b1682 (r21 db)   global route  -58.78 pre  n/a        n/a     0         n/a     83,432 placed    r21a_layer_adjustment.rst
-r21       57b1682, 7d4de11   global route  +29.84 (GR) 0.00 (GR)  +12.97  0         n/a     83,432 placed    r21_crossing_cells.rst
+r21       57b1682, 7d4de11   global route  +29.84 (GR) 0.00 (GR)  +15.00  0         n/a     83,432 placed    r21_crossing_cells.rst
 r22       ae8623d            release       running     n/a        n/a     n/a       n/a     n/a              r22_release.rst
 ========  =================  ============  ==========  =========  ======  ========  ======  ===============  ===================================
 

@@ -23,12 +23,21 @@ Global route
 
 The first global route at raised M2 and M3 adjustments is run r21a
 (runs/r21a_layer_adjustment.rst). The second, at 0.50 and 0.35, took 3,333 s
-at 6 threads:
+at 6 threads. The release run r22 repeated every figure below from the same
+inputs and thread counts, and its log gives the slack lines::
+
+    route: before repair
+    worst slack max -67.13
+    worst slack min -7.42
+    route: after repair
+    worst slack max 29.84
+    worst slack min 15.00
+
 
 ==================================  =================  ==================
 Figure                              Before repair      After the stage
 ==================================  =================  ==================
-Setup at SS, high / low (ps)        -67.13 / -7.42     +29.84 / +12.97
+Worst setup / hold slack (ps)       -67.13 / -7.42     +29.84 / +15.00
 Slew violations                     362                0 (374 buffers)
 Overflow                            n/a                0
 Skew estimate, mesh / mem (ps)      88.3 / 105.5       78.6 / 74.9
