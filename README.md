@@ -269,9 +269,11 @@ coverage, mutants), the SEC-DED unit test and the clock mux netlist
 simulation beside the flow through global placement and scan stitching
 (`make gpl`). It then runs the floorplan and scan check and the early
 sign-off run on that database side by side, and ends with a line
-`ci: N passed, N failed in M minutes`. From an empty build it took 37
-minutes on eight cores of a shared machine, 8 of them in synthesis and 22
-in global placement.
+`ci: N passed, N failed in M minutes`. On commit ae8623d, from an empty
+build and with an empty HOME, `.ci/run` passed all seven steps in 40
+minutes (2,396 s) beside the global route of the release run: synthesis and
+global placement took 2,080 s of it, the function checks 312 s and the
+early sign-off run 316 s. That is twice the 20 minutes aimed at.
 
 The targets are listed below. `make` alone runs `make place`.
 
@@ -353,6 +355,7 @@ scan check.
 | Murphi models | `make model` | Each rule broken in turn (table in doc/protocol_models.rst) |
 | Hand-off views and their read-back | `make views` | A LEF cut to 700,000 bytes and a Liberty file cut to 400,000 bytes (make stops with exit 2); a Liberty file without its fix-up (1,824 port slacks off by more than 1 ps); a mode SDC with a false path from a missing port (`STA-0366`), and one with a `set_clock_gating_check` in `snb_functional.sdc` or `snb_high.sdc` (the SDC session stops with its file and line) |
 | Write rate at a 63-cycle hold | bench `write_hold63` | A B latency of 42 under the old count of the hold (62.02 cycles, BENCH FAIL) |
+| Row upsets in every word of both data buffers | bench `errors` | The write buffer's word-2 syndrome bit 5 forced to 1 in a scratch copy of the RTL (BENCH FAIL on the W beat's `axi_wuser`; the bench before the row upsets passed it) |
 
 ## Tools
 
