@@ -41,7 +41,8 @@ r20       (r20 db)           sign-off      met         0.00       met     0     
 r20 ECO   (r20 db copy)      ECO proof     n/a         n/a        +7.0    n/a       0       +1 buffer        r20_route.rst
 r21a      57b1682 (r21 db)   global route  -58.78 pre  n/a        n/a     0         n/a     83,432 placed    r21a_layer_adjustment.rst
 r21       57b1682, 7d4de11   global route  +29.84 (GR) 0.00 (GR)  +15.00  0         n/a     83,432 placed    r21_crossing_cells.rst
-r22       ae8623d            release       running     n/a        n/a     n/a       n/a     n/a              r22_release.rst
+r22       ae8623d            release       +29.84 (GR) 0.00 (GR)  +15.00  0         n/a     83,432 placed    r22_release.rst
+r23       33f3f1e            release       running     n/a        n/a     n/a       n/a     n/a              r23_release.rst
 ========  =================  ============  ==========  =========  ======  ========  ======  ===============  ===================================
 
 Stage times are given below for the last two runs, in seconds of wall
