@@ -13,37 +13,37 @@ mode for hold) on the extracted routed design, and router markers in the DRC
 column. The r20 sign-off row rests on the lines that its run printed before a
 stop of the machine cut it off, and r21a gives setup before repair.
 
-========  =================  ============  ==========  =========  ======  ========  ======  ===============  ===================================
-Run       RTL commit         Stage         WNS (ps)    TNS (ns)   Hold    Overflow  DRC     Cells / insts    Record
-========  =================  ============  ==========  =========  ======  ========  ======  ===============  ===================================
-r01       first full RTL     synthesis     n/a         n/a        n/a     n/a       n/a     78,771 cells     r01_first_synthesis.rst
-r02       c44db4f, f6ff211   bench         n/a         n/a        n/a     n/a       n/a     n/a              r02_bench_throughput.rst
-r03       first full RTL     placement     -98.0       n/a        n/a     n/a       n/a     74,657 insts     r03_first_placement.rst
-r04       f6ff211            placement     -52.8       -4.47      n/a     n/a       n/a     81,404 insts     r04_placement_resynthesis.rst
-r05       56a7b8f            placement     +24.2       0.00       n/a     n/a       n/a     81,587 insts     r05_ci_placement.rst
-r06       26480f7            placement     -32.5       -0.33      n/a     n/a       n/a     80,691 insts     r06_ci_grid.rst
-r07       b018415            placement     +32.2       0.00       n/a     n/a       n/a     81,010 insts     r07_ci_final.rst
-r10       f6ff211 (r04 db)   clock tree    -10.5       -0.24      -85.8   n/a       n/a     r04 + tree       r10_cts.rst
-r11       f6ff211 (r04 db)   global route  -99.5       -14.9      -18.6   0         n/a     r04 + tree       r11_grt.rst
-r12       26480f7 (grid)     floorplan     n/a         n/a        n/a     n/a       n/a     n/a              r12_drop.rst
-r13       150c19a (r07 db)   clock tree    +4.7        0.00       +2.4    n/a       n/a     r07 + tree       r13_cts_slew.rst
-r14       150c19a (r13 db)   detail route  +0.45 (GR)  0.00 (GR)  -0.01   0         3,606   about 85,000     r14_route_trial.rst
-r15       f9b8af2            global route  0.0 (GR)    0.00 (GR)  +0.93   0         n/a     80,944 placed    r15_cts_taps.rst
-r16       150c19a (r14 db)   GDS           n/a         n/a        n/a     0         3,606   84,865 cells     r16_first_gds.rst
-r17       c10253c (r15 db)   sign-off      -44.3       -0.39      -9.4    0         0       about 87,200     r17_full_route_signoff.rst
-r18       7dd505e, d974a16   sign-off      -29.1       -0.74      -13.9   0         0       82,016 placed    r18_rebuild_fixes.rst
-r19       1030cf1, fa37702   global route  +7.17 (GR)  0.00 (GR)  +14.67  0         n/a     83,463 placed    r19_register_true_synthesis.rst
-r19       (r19 db)           sign-off      +23.1       0.00       -8.8    0         0       83,463 placed    r19_route_signoff.rst
-r19 ECO   (r18, r19 db)      ECO trial     +23.1 est   0.00       +20.2   n/a       57      n/a              r19_eco.rst
-r19 taps  (r19 db copy)      global route  +6.76 (GR)  0.00 (GR)  +14.51  n/a       n/a     n/a              r19_tap_sizing.rst
-r20       bf95452, 72bf6e9   global route  +30.11 (GR) 0.00 (GR)  +12.12  0         n/a     83,426 placed    r20_frozen_outline.rst
-r20       (r20 db)           sign-off      met         0.00       met     0         0       83,426 placed    r20_route.rst
-r20 ECO   (r20 db copy)      ECO proof     n/a         n/a        +7.0    n/a       0       +1 buffer        r20_route.rst
-r21a      57b1682 (r21 db)   global route  -58.78 pre  n/a        n/a     0         n/a     83,432 placed    r21a_layer_adjustment.rst
-r21       57b1682, 7d4de11   global route  +29.84 (GR) 0.00 (GR)  +15.00  0         n/a     83,432 placed    r21_crossing_cells.rst
-r22       ae8623d            release       +29.84 (GR) 0.00 (GR)  +15.00  0         n/a     83,432 placed    r22_release.rst
-r23       33f3f1e            release       running     n/a        n/a     n/a       n/a     n/a              r23_release.rst
-========  =================  ============  ==========  =========  ======  ========  ======  ===============  ===================================
+========  =================  ============  ===========  =========  ======  ========  ======  ===============  ===================================
+Run       RTL commit         Stage         WNS (ps)     TNS (ns)   Hold    Overflow  DRC     Cells / insts    Record
+========  =================  ============  ===========  =========  ======  ========  ======  ===============  ===================================
+r01       first full RTL     synthesis     n/a          n/a        n/a     n/a       n/a     78,771 cells     r01_first_synthesis.rst
+r02       c44db4f, f6ff211   bench         n/a          n/a        n/a     n/a       n/a     n/a              r02_bench_throughput.rst
+r03       first full RTL     placement     -98.0        n/a        n/a     n/a       n/a     74,657 insts     r03_first_placement.rst
+r04       f6ff211            placement     -52.8        -4.47      n/a     n/a       n/a     81,404 insts     r04_placement_resynthesis.rst
+r05       56a7b8f            placement     +24.2        0.00       n/a     n/a       n/a     81,587 insts     r05_ci_placement.rst
+r06       26480f7            placement     -32.5        -0.33      n/a     n/a       n/a     80,691 insts     r06_ci_grid.rst
+r07       b018415            placement     +32.2        0.00       n/a     n/a       n/a     81,010 insts     r07_ci_final.rst
+r10       f6ff211 (r04 db)   clock tree    -10.5        -0.24      -85.8   n/a       n/a     r04 + tree       r10_cts.rst
+r11       f6ff211 (r04 db)   global route  -99.5        -14.9      -18.6   0         n/a     r04 + tree       r11_grt.rst
+r12       26480f7 (grid)     floorplan     n/a          n/a        n/a     n/a       n/a     n/a              r12_drop.rst
+r13       150c19a (r07 db)   clock tree    +4.7         0.00       +2.4    n/a       n/a     r07 + tree       r13_cts_slew.rst
+r14       150c19a (r13 db)   detail route  +0.45 (GR)   0.00 (GR)  -0.01   0         3,606   about 85,000     r14_route_trial.rst
+r15       f9b8af2            global route  0.0 (GR)     0.00 (GR)  +0.93   0         n/a     80,944 placed    r15_cts_taps.rst
+r16       150c19a (r14 db)   GDS           n/a          n/a        n/a     0         3,606   84,865 cells     r16_first_gds.rst
+r17       c10253c (r15 db)   sign-off      -44.3        -0.39      -9.4    0         0       about 87,200     r17_full_route_signoff.rst
+r18       7dd505e, d974a16   sign-off      -29.1        -0.74      -13.9   0         0       82,016 placed    r18_rebuild_fixes.rst
+r19       1030cf1, fa37702   global route  +7.17 (GR)   0.00 (GR)  +14.67  0         n/a     83,463 placed    r19_register_true_synthesis.rst
+r19       (r19 db)           sign-off      +23.1        0.00       -8.8    0         0       83,463 placed    r19_route_signoff.rst
+r19 ECO   (r18, r19 db)      ECO trial     +23.1 est    0.00       +20.2   n/a       57      n/a              r19_eco.rst
+r19 taps  (r19 db copy)      global route  +6.76 (GR)   0.00 (GR)  +14.51  n/a       n/a     n/a              r19_tap_sizing.rst
+r20       bf95452, 72bf6e9   global route  +30.11 (GR)  0.00 (GR)  +12.12  0         n/a     83,426 placed    r20_frozen_outline.rst
+r20       (r20 db)           sign-off      met          0.00       met     0         0       83,426 placed    r20_route.rst
+r20 ECO   (r20 db copy)      ECO proof     n/a          n/a        +7.0    n/a       0       +1 buffer        r20_route.rst
+r21a      57b1682 (r21 db)   global route  -58.78 pre   n/a        n/a     0         n/a     83,432 placed    r21a_layer_adjustment.rst
+r21       57b1682, 7d4de11   global route  +29.84 (GR)  0.00 (GR)  +15.00  0         n/a     83,432 placed    r21_crossing_cells.rst
+r22       ae8623d            release       +29.84 (GR)  0.00 (GR)  +15.00  0         n/a     83,432 placed    r22_release.rst
+r23       33f3f1e            release       running      n/a        n/a     n/a       n/a     n/a              r23_release.rst
+========  =================  ============  ===========  =========  ======  ========  ======  ===============  ===================================
 
 Stage times are given below for the last two runs, in seconds of wall
 clock at the thread counts named. Both ran beside other sessions, r20 at a
