@@ -210,8 +210,6 @@ Each item below also stands in `signoff/pending` with its figure.
   collision: the memory model lets R go while a write waits on a shared
   tag (2,000 of 2,000 and 1,000 of 1,000 seeds pass). Sign-off runs one
   seed.
-- CI takes about 37 minutes from an empty build, over the 20 minutes aimed
-  at. Synthesis and the timing-driven global placement take 30 of them.
 - `make signoff` from a clean checkout has not been run in one piece. Its
   stages took about six hours of wall clock in r19 beside other work,
   detailed routing 3.4 hours of it.
@@ -269,11 +267,12 @@ coverage, mutants), the SEC-DED unit test and the clock mux netlist
 simulation beside the flow through global placement and scan stitching
 (`make gpl`). It then runs the floorplan and scan check and the early
 sign-off run on that database side by side, and ends with a line
-`ci: N passed, N failed in M minutes`. On commit ae8623d, from an empty
-build and with an empty HOME, `.ci/run` passed all seven steps in 40
-minutes (2,396 s) beside the global route of the release run: synthesis and
-global placement took 2,080 s of it, the function checks 312 s and the
-early sign-off run 316 s. That is twice the 20 minutes aimed at.
+`ci: N passed, N failed in M minutes`. On commit 33f3f1e, from an empty
+build and with an empty HOME, `.ci/run` passed all seven steps in 18
+minutes (1,047 s) beside the placement and clock trees of release run r23:
+synthesis and global placement took 947 s of it, the function checks 163 s
+and the early sign-off run 100 s. On commit ae8623d, beside a global
+route on the machine before, the same steps took 40 minutes.
 
 The targets are listed below. `make` alone runs `make place`.
 
