@@ -359,5 +359,5 @@ Netlist without supplies        Gate-level simulation and flat timing. Simulatio
                                 cell models and the register file models in ``sim/``, because the
                                 platform's models of two of them have other ports.
 Netlist with supplies           LVS of the SoC
-SPEF, per extraction corner     Flat timing of the SoC with the routed netlist
+SPEF, one for every corner      Flat timing of the SoC with the routed netlist
 ==============================  ====================================================================

@@ -581,14 +581,14 @@ An early drop estimate on the floorplan checks the grid and the macro
 spacing before placement is tuned. It lays the cells evenly along the rows
 at an activity of 0.2 per cycle, holds tie cells still, and moves each clock
 net's switching power from its root cell to the sinks, doubled for the tree.
-Its figures are given below. The figure after routing comes from sign-off's
-ir check.
+Its figures on the frozen outline (``make drop``, commit 33f3f1e) are given
+below. The figure after routing comes from sign-off's ir check.
 
 =====  ===================  =====
 Rail   Early drop at TT     Limit
 =====  ===================  =====
-VDD    0.58%                3%
-VSS    0.84%                3%
+VDD    0.83%                3%
+VSS    1.09%                3%
 =====  ===================  =====
 
 11 Clock structure

@@ -32,7 +32,7 @@ Pin order              ``snb.pins``                       ``scripts/pin_order.tc
 
 MODE is ``high``, ``low`` or ``shift`` and CORNER is ``SS`` or ``FF``. Each
 read-back prints one line ``views: readback ... PASS`` or ``FAIL``, and the
-lines are kept in ``logs/readback_*.ok``.
+lines are kept in ``build/snb/views/logs/readback_*.ok``.
 
 2 Layout
 ========
@@ -400,7 +400,7 @@ writes it, without the fix-up                       1 ps (``axi_araddr[0]`` hold
 
 The SDC sessions stop on a mode SDC that they cannot read cleanly. A copy of
 the high mode's SDC with a false path from a port that does not exist, given
-as ``SDC_HIGH``, stopped the high mode's FF session with ``STA-0366``, and
+with ``make views SDC_HIGH=FILE``, stopped the high mode's FF session with ``STA-0366``, and
 ``make views`` failed.
 
 They also stop on a command that ``write_sdc`` does not write back (section

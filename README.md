@@ -283,23 +283,24 @@ The targets are listed below. `make` alone runs `make place`.
 | `make drop` | Early static drop estimate on the floorplan |
 | `make gpl` | Scan swap, global placement, stitching and legalization into `build/snb/gpl.odb`, the database that CI checks |
 | `make place` | Scan swap, placement, stitching, repair, reports in high and low |
-| `make check` | Floorplan, pin, macro, supply-contact and scan rules on `build/snb/gpl.odb` (`CHECK_DB=build/snb/place.odb` for the full placement) |
+| `make check` | Floorplan, pin, macro, supply-contact and scan rules on `build/snb/gpl.odb`, which is built first when it is missing (`CHECK_DB=build/snb/place.odb` for the full placement) |
 | `make image` | Picture of the placed design, `build/snb/place.png`, drawn by KLayout from the DEF |
 | `make power-sources` | Bump feed points from the floorplan into `signoff/snb_power.toml`, which is committed |
-| `make bench` | `signoff run signoff/snb.toml --only lock,design,bench,coverage,mutants` into `build/signoff_bench` |
+| `make bench` | `signoff run signoff/snb.toml --only lock,design,bench,coverage,mutants` into `build/signoff_bench`; the lock check reads N/A in a checkout that has no locked limits beside it |
 | `make early` | `signoff run signoff/snb.toml --early` on the database of `make check`, into `build/signoff_early` |
-| `make model` | Both Murphi models (Rumur); not part of CI |
-| `make unit`, `make clk-mux` | SEC-DED unit test; clock mux simulation of `rtl/snb_clk_mux.sv` synthesized to cells, without delays |
+| `make model` | Both Murphi models (Rumur, installed with apt-get when it is missing, which needs root), logs in `build/murphi`; not part of CI |
+| `make unit`, `make clk-mux` | SEC-DED unit test (`build/unit/secded.log`) and clock mux simulation of `rtl/snb_clk_mux.sv` synthesized to cells, without delays (`build/clk_mux/sim.log`) |
 | `make cts`, `make grt`, `make route`, `make finish` | Clock trees and repair in each mode, global route with repair, detailed route, then fill and the database, DEF, netlists and SPEF of the routed design in `build/snb/finish` |
 | `make final` (or `make eco`), `make gds` | Timing ECO steps on the routed database (`ECO_STEPS`, in the sequence `high:SS low:SS high:FF shift:FF`: slew in every step, setup with SS loaded, hold with FF alone; empty by default, see the open items), whose last step gives `build/snb/final`, then its GDS |
 | `make views` | Hand-off views from `build/snb/final` into `build/snb/views`, each read back (doc/views.rst) |
 | `make clock_report` | Insertion and skew per domain from the final database, every mode at SS and FF |
 | `make signoff` | Builds snb from synthesis to GDS, runs `signoff run signoff/snb.toml --record` into `build/signoff_full`, which writes the run's figures to `runs/signoff.csv`, then the own checks; fails if either fails |
-| `make own` | The own checks alone on `build/snb/final`: scan shift, four-state reset simulation, clock tree report, SLVT share, utilization of the L, clock mux with routed delays |
-| `make clean` | Removes the stage databases (`build/snb/*.odb`), the input lists, the placement outputs, the reports and the logs beside them; the folders `synth/`, `logs/`, `scan/`, `finish/`, `final/` and `views/` stay |
+| `make own` | The own checks alone: scan shift, clock tree report, SLVT share, utilization of the L and clock mux with routed delays on `build/snb/final`, and the four-state reset simulation of the RTL |
+| `make clean` | Removes the stage databases (`build/snb/*.odb`), the input lists, the placement outputs, the reports and the logs beside them; the folders `synth/`, `logs/`, `scan/`, `eco/`, `own/`, `finish/`, `final/` and `views/` stay, and the next build runs synthesis again because its input list is gone |
 
 From synthesis to placement a stage reruns when the content of its inputs
-changes, since make compares their hashes (`build/snb/*.inputs`). From the
+changes, since make compares their hashes (`build/snb/*.inputs`). The lists
+are compared on a real run only, so `make -n` lists every stage. From the
 clock trees on, and for the views, make compares file times. `build/` may be
 a link to a folder elsewhere.
 
@@ -308,10 +309,11 @@ The thread count of each stage is set by the variables below.
 | Variable | Default | Used by |
 |---|---|---|
 | `SYNTH_THREADS` | 4 | `make synth` |
-| `THREADS` | 8 | `make floorplan`, `drop`, `gpl`, `place`, `check`, `own`, `signoff` (own checks) |
+| `THREADS` | 8 | `make floorplan`, `drop`, `gpl`, `place`, `check`, `own`, `signoff` (own checks); `make ci` runs `gpl` at 8 whatever it is set to |
 | `FLOW_THREADS` | 6 | `make cts`, `grt`, `finish`, `clock_report` |
 | `ROUTE_THREADS` | 8 | `make route`, `final` |
 | `VIEWS_THREADS` | 2 | each session of `make views` |
+| `SIGNOFF_JOBS` | 12 | the sign-off run of `make signoff`; `make bench` and `make early` pass no count, so the command chooses its own |
 
 The views, the own checks and `make clock_report` read what the finished
 flow leaves: `snb.odb`, `snb.def`, `snb.v`, `snb_pg.v`, `snb.spef` and
