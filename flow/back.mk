@@ -75,22 +75,30 @@ $(BACK_FINISH)/snb.odb: $(SNB_BUILD)/route.odb flow/snb/finish.tcl $(BACK_SETUP)
 # each mode whose clocks differ (low mode shares the trees and the hold
 # paths of high mode; shift has its own). A step that changes no cell
 # routes nothing. The last step's views become final/.
-# The default is no step until a routed database has been through the
-# sequence below with zero router markers.
-# Sequence: ECO_STEPS="high:SS low:SS high:FF shift:FF".
+# The default is the hold step of shift mode at FF, the one mode and corner
+# that the routed database of run r23 missed (-3.7 ps). The whole sequence
+# is ECO_STEPS="high:SS low:SS high:FF shift:FF".
 # A file flow/snb/eco_mends_MODE_CORNERS.tcl, where present, adds the
 # delay cells of its step (see eco.tcl).
 # A step that ends with nets that only a new route can mend (DRT-1231, or
 # markers on nets that the router may not rip up) lists them in its
 # .reroute file and exits with code 3. It then runs again, and routes those
 # nets as well.
-ECO_STEPS ?=
+ECO_STEPS ?= shift:FF
 ECO_MENDS := $(wildcard flow/snb/eco_mends_*.tcl)
 
 eco: $(BACK_FINAL)/snb.odb
 final: $(BACK_FINAL)/snb.odb
 
-$(BACK_FINAL)/snb.odb: $(BACK_FINISH)/snb.odb flow/snb/eco.tcl $(ECO_MENDS) $(BACK_SETUP) $(BACK_SDC)
+# The step list is an input of the stage, kept in a file that is rewritten
+# only when the list changes
+$(BACK_ECO)/steps: FORCE
+	@mkdir -p $(@D)
+	@echo '$(ECO_STEPS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BACK_FINAL)/snb.odb: $(BACK_FINISH)/snb.odb $(BACK_ECO)/steps flow/snb/eco.tcl $(ECO_MENDS) \
+    $(BACK_SETUP) $(BACK_SDC)
 	mkdir -p $(BACK_LOGS) $(BACK_ECO) $(BACK_FINAL)
 	view=$(BACK_FINISH)/snb; step=0; \
 	for eco_step in $(ECO_STEPS); do \

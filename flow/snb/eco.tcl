@@ -23,23 +23,6 @@ set mends     [env_or ECO_MENDS ""]
 set step      [file rootname [file tail $output]]
 file mkdir [file dirname $output]
 
-read_db $input
-source flow/lib/settings.tcl
-set ::clock_tree_built 1
-read_sdc_checked $sdc
-
-# The fanout limit of settings.tcl guards the repairs on estimated wires.
-# Here the slews come from extraction and are repaired as they are, and
-# that limit would split every net above 32 loads (405 nets and 631
-# buffers on the database of run r18).
-set_max_fanout 1000 [current_design]
-
-set stage_start [clock seconds]
-set block [ord::get_db_block]
-
-# ----------------------------------------------------------------------------
-# Parasitics and timing
-# ----------------------------------------------------------------------------
 # Extracted parasitics of the routed design, one file a corner. The kit has
 # one set of extraction rules, so both corners default to the same file.
 # With one corner loaded the timer has no corner names.
@@ -53,6 +36,29 @@ proc read_view_spef {path} {
   }
 }
 
+read_db $input
+source flow/lib/settings.tcl
+set ::clock_tree_built 1
+
+# The port budgets take as reference the register nearest the mean clock
+# arrival when the SDC is read, so the parasitics are read first, as
+# sign-off does. Read the other way round, the wires are not yet annotated
+# and the reference moved by 6 ps in shift at FF (run r23).
+read_view_spef $spef_in
+read_sdc_checked $sdc
+
+# The fanout limit of settings.tcl guards the repairs on estimated wires.
+# Here the slews come from extraction and are repaired as they are, and
+# that limit would split every net above 32 loads (405 nets and 631
+# buffers on the database of run r18).
+set_max_fanout 1000 [current_design]
+
+set stage_start [clock seconds]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
 proc report_eco_timing {when} {
   puts "eco: $::mode $::corners $when"
   report_worst_slack -max -digits 1
@@ -64,7 +70,6 @@ proc report_eco_timing {when} {
   puts "FIGURE eco_slew_violations_$when [sta::max_slew_violation_count]"
 }
 
-read_view_spef $spef_in
 report_eco_timing before
 
 # ----------------------------------------------------------------------------
@@ -104,6 +109,29 @@ foreach net [$block getNets] {
 # and no wire on the nets it changes (EST-0027), so slew and setup are
 # repaired with margins for the wires that the router gives those nets.
 global_route -start_incremental
+
+# Every output port is driven by a buffer. One whose driver is a logic gate
+# (axi_rready in run r23, a NOR gate that also feeds logic inside) gets a
+# buffer after that gate, which then drives the port and the inside loads.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal] &&
+        ![regexp {^(BUF|INV|TIE|DFF|SDF|DHL|DLL|ICG)} $master]} {
+      incr port_buffers
+      puts "eco: output [$bterm getName] driven by $master gets a buffer"
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+        -buffer_name ${step}_port$port_buffers -net_name ${step}_port_net$port_buffers
+      break
+    }
+  }
+}
+puts "FIGURE eco_port_buffers $port_buffers"
 
 repair_design -slew_margin 10
 

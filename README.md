@@ -12,12 +12,11 @@ and the hand-off views in [doc/views.rst](doc/views.rst).
 
 ![snb after routing](doc/images/snb_route.png)
 
-The picture shows the L after the detailed route of run r19 (RTL of commit
-1030cf1; fill left out): the read-buffer row in the west body, the
-read-header and request-FIFO macros at the inner corner, the write buffers
-along the east arm, CHI pins on the north edge and AXI pins on the notch.
-r19 was floorplanned before the outline was frozen, so its die is 267.84 by
-133.92 um.
+The picture shows the L of 263.52 by 131.76 um after the detailed route of
+release run r23 (commit 33f3f1e, fill left out). The read buffers form a row
+in the west body, the read-header and request-FIFO macros sit at the inner
+corner and the write buffers run along the east arm. The CHI pins are on
+the north edge and the AXI pins on the notch.
 
 ## Status
 
