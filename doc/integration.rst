@@ -227,8 +227,8 @@ A change of ``mem_clk_sel`` back within 8 ns can enable both PLL clocks in
 the mux. The mux removes the old clock and starts the new one on low phases,
 within the 5.63 ns that the specification derives in section 2.1. The
 requirement allows no output phase shorter than the 469 ps high phase of
-``mem_pll_a``. The narrowest phase measured with the routed delays is
-468.2 ps at SS (run r18), which the README lists as open.
+``mem_pll_a``. The narrowest phase measured with the routed delays of the
+release is 468.4 ps at SS (run r24), which the README lists as open.
 
 6 Resets
 ========
@@ -284,6 +284,7 @@ Build                  ``mesh_clk`` chains                       ``mem_clk`` cha
 =====================  ========================================  ========================================
 r17, r18 (routed)      0 to 8, 914 or 915 flops                  9 to 15, 870 or 871 flops
 r19 (placed)           0 to 8, 971 flops                         9 to 15, 879 or 880 flops
+r23, r24 (routed)      0 to 8, 971 flops                         9 to 15, 879 or 880 flops
 =====================  ========================================  ========================================
 
 Placement writes each build's chain list (chain, domain, length and last
@@ -322,15 +323,17 @@ share of the SoC's static drop budget, counted from its M9 pins under the
 pads to the cells. The drop of the SoC's grid and package up to the pads
 adds to it, so the SoC must keep its own part within its total budget less
 3%. The block's measured drop is given below. It comes from sign-off's ir
-check on the routed r17 database with the bump feed above, at TT, where
-the block draws 186 mW on the workload in high mode. Each SRAM is taken as
-3 mW, so these figures are estimates.
+check on the released database (run r24) with the bump feed above, at TT,
+where the block draws 187.9 mW on the workload in high mode. Each SRAM is
+taken as its Liberty view's power plus 3 mW, about 8.6 mW, so these
+figures are estimates and on the high side. The worst drop lies at the
+request-FIFO macros at the inner corner.
 
 =====  =====  =================
-Rail   Limit  Measured (r17)
+Rail   Limit  Measured (r24)
 =====  =====  =================
-VDD    3%     1.83% (12.8 mV)
-VSS    3%     1.69%
+VDD    3%     2.57% (18 mV)
+VSS    3%     2.43% (17 mV)
 =====  =====  =================
 
 9 Hand-off views

@@ -11,7 +11,8 @@ at global-route parasitics, and the DRC column of r14 counts router markers afte
 r17 and r18 give the sign-off command's own slack (SS for setup, the worst corner and
 mode for hold) on the extracted routed design, and router markers in the DRC
 column. The r20 sign-off row rests on the lines that its run printed before a
-stop of the machine cut it off, and r21a gives setup before repair.
+stop of the machine cut it off, and r21a gives setup before repair. r23
+and r24 give the sign-off command's slack as r17 and r18 do.
 
 ========  =================  ============  ===========  =========  ======  ========  ======  ===============  ===================================
 Run       RTL commit         Stage         WNS (ps)     TNS (ns)   Hold    Overflow  DRC     Cells / insts    Record
@@ -42,22 +43,28 @@ r20 ECO   (r20 db copy)      ECO proof     n/a          n/a        +7.0    n/a  
 r21a      57b1682 (r21 db)   global route  -58.78 pre   n/a        n/a     0         n/a     83,432 placed    r21a_layer_adjustment.rst
 r21       57b1682, 7d4de11   global route  +29.84 (GR)  0.00 (GR)  +15.00  0         n/a     83,432 placed    r21_crossing_cells.rst
 r22       ae8623d            release       +29.84 (GR)  0.00 (GR)  +15.00  0         n/a     83,432 placed    r22_release.rst
-r23       33f3f1e            release       running      n/a        n/a     n/a       n/a     n/a              r23_release.rst
+r23       33f3f1e            release       +22.5        0.00       -3.7    0         0       88,652 placed    r23_release.rst
+r24       919f1d3 (r23 db)   ECO, release  +23.3        0.00       +1.1    0         0       88,658 placed    r24_release_eco.rst
 ========  =================  ============  ===========  =========  ======  ========  ======  ===============  ===================================
 
-Stage times are given below for the last two runs, in seconds of wall
-clock at the thread counts named. Both ran beside other sessions, r20 at a
-lower priority, so they are upper bounds.
+Stage times are given below in seconds of wall clock. r19 and r20 ran
+beside other sessions on the machine before, r20 at a lower priority, so
+their times are upper bounds. r23 ran alone from an empty build on the
+replaced machine, with the views and the layout picture beside its
+sign-off run, and r24 redid the ECO stage and everything after it in the
+same build.
 
-==============================  ==================  ==================
-Stage                           r19                 r20
-==============================  ==================  ==================
-Synthesis                       about 360           1,760 (beside r19)
-Floorplan                       about 120           590
-Placement (8 / 6 threads)       about 1,200         4,150
-Clock trees, four sessions      1,326 (6 threads)   1,773 (6 threads)
-Global route and repair         5,188 (8 threads)   running (4 threads)
-Detailed route (12 threads)     12,367              not run
-Finish and GDS                  about 300           not run
-Whole sign-off run (-j 8)       4,310               not run
-==============================  ==================  ==================
+==============================  ==================  ==================  ==================  ==================
+Stage                           r19                 r20                 r23                 r24
+==============================  ==================  ==================  ==================  ==================
+Synthesis                       about 360           1,760 (beside r19)  154 (4 threads)     kept
+Floorplan                       about 120           590                 68                  kept
+Placement                       about 1,200 (8)     4,150 (6)           764 (6)             kept
+Clock trees, four sessions      1,326 (6)           1,773 (6)           856 (6)             kept
+Global route and repair         5,188 (8)           not finished (4)    1,871 (6)           kept
+Detailed route (12 threads)     12,367              5,501               2,961               kept
+Finish and GDS                  about 300           not recorded        231                 kept
+ECO stage                       not run             not run             empty               955
+Whole sign-off run              4,310 (-j 8)        cut off (-j 3)      2,247 (-j 10)       2,247 (-j 10)
+Own checks                      not recorded        not run             808                 782
+==============================  ==================  ==================  ==================  ==================

@@ -18,102 +18,134 @@ in the west body, the read-header and request-FIFO macros sit at the inner
 corner and the write buffers run along the east arm. The CHI pins are on
 the north edge and the AXI pins on the notch.
 
-## Status
+## 1 Status
 
-The block is **not signed off**. The RTL, its testbench, the protocol models
-and the flow to GDS are complete at full size, and the RTL is frozen
-(below). The best routed database is run r19 (RTL of commit 1030cf1, flow
-of commits f610031 to fa37702, records `runs/r19_route_signoff.rst`),
-routed to zero markers and signed off as a whole with `signoff run
-signoff/snb.toml --record`: setup and hold meet at SS and FF in high and
-low, and rtl, equiv, gatesim (24 of 24), clocks, sdc, exceptions, bench,
-coverage and mutants pass (`SIGNOFF FAIL`, 18 checks passed, in 4,310 s at
-`-j 8`). It misses hold and removal in shift at FF by up to 8.8 ps, slew at
-10 pins by 3.9 ps, a port buffer on `axi_rready`, skew (95.2 ps against
-80), the clock mux's narrowest pulse (468.6 ps against 469), and it was
-floorplanned before the outline was frozen, which also left eleven notch
-pins touching VSS stripes (lvs, routing) and one bump feed point off its
-grid (ir). Run r20 (commits bf95452 and 72bf6e9) takes the frozen outline
-and the tap sizing at global route and stands at global route with +30.11
-ps setup, +12.12 ps hold and zero overflow; it is not routed. Commit
-1811497 adds the fixes for the shift crossings and the port buffer, which
-neither run carries yet. The timing ECO on the routed database is written
-but not yet proven to end with zero markers (`runs/r19_eco.rst`), so
-`ECO_STEPS` is empty and the misses above were not repaired on r19.
-The hand-off views (`make views`, doc/views.rst) were built from the routed
-r19 database and each was read back (16 minutes at two jobs); they serve
-integration trials only, since r19 is not signed off.
+Release 1.0 is commit 919f1d3. Its sign-off run gave **SIGNOFF PASS** (28
+checks passed, six not applicable), so snb is signed off by the sign-off
+command. It does not meet every requirement. The project's own checks find
+the `mesh_clk` skew over 80 ps with the SRAM clock pins included and the
+clock mux's narrowest pulse just under a 1,066 MHz half period, so `make
+signoff` ends with two own checks failed, and two testbench runs that are
+kept out of the run list fail on the design. These four items stand in
+`signoff/pending` and in section 7.
 
-The sign-off figures come from the whole run on r19 with the tree of
-commit 1317001 (`runs/signoff.csv`), which includes the function checks
-(bench, coverage and mutants) of that tree. The structure and crossings
-entries were corrected after it (commit f39ebad) and pass in a run of those
-two checks alone. Every miss
-stands in `signoff/pending` with its figure.
+The figures of the release come from two runs in one build folder on this
+machine. Run r23 ran `make signoff` from a clean clone of commit 33f3f1e
+with an empty build folder: synthesis to GDS took 1 hour 56 minutes, and
+with the sign-off run and the own checks 2 hours 47 minutes
+(runs/r23_release.rst). That sign-off run missed hold in shift mode at FF
+by 3.7 ps on two input ports and a buffer at the `axi_rready` port. Commit
+919f1d3 fixes both in the ECO stage and changes no input of an earlier
+stage, so its `make signoff` in the same build (run r24,
+runs/r24_release_eco.rst) redid only the ECO stage, the GDS, the sign-off
+run and the own checks, in 66 minutes. A clean checkout of 919f1d3 runs the
+stages of both, about 3 hours on this machine. On the machine before,
+runs r21 and r22 repeated each other exactly at the same thread counts.
+On this one, r23 repeated them up to the global route's hold repair, which
+inserted one buffer fewer than r22's.
 
-The targets and the measured results are listed below.
+Commits after 919f1d3 change only documents, run records, the text of the
+pending rows and `runs/signoff.csv`.
+
+## 2 Targets and results
+
+The targets and the results of the release are listed below. Every figure
+comes from run r24 (commit 919f1d3, on the routed database of r23) unless
+the run column names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, 12 runs | all pass | 12 of 12 pass (18 items) | r19 sign-off, CI |
-| Read throughput (workload, B 40, R 60) | <= 2.0 cycles per line | 2.000 | bench `workload` |
-| Write throughput (workload) | <= 2.0 cycles per line | 1.999 | bench `workload` |
-| Write throughput at a 63-cycle tracker hold | <= 2.0 cycles per line | 2.000 at a hold of 63.67 cycles (AXI B latency 40), met with no margin; 2.002 at B latency 41 | bench `write_hold63` |
-| Write throughput at AXI B latency 63 | none, characterization | 2.610 | bench `write_hold63`, first stream |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 | r19 sign-off |
-| Coverage, lines / branches | 90% / 90% | above both (3 of 3 coverage items pass; 99.82% and 99.79% at commit 1030cf1) | r19 sign-off |
+| Sign-off run, all checks | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r24 |
+| Testbench, 12 runs | all pass | 12 of 12 pass (18 items) | r24 |
+| Read throughput (workload, B 40, R 60) | <= 2.0 cycles per line | 2.000 | r24, bench `workload` |
+| Write throughput (workload) | <= 2.0 cycles per line | 1.999 | r24, bench `workload` |
+| Write throughput at a 63-cycle tracker hold | <= 2.0 cycles per line | 2.000 at a hold of 63.67 cycles (AXI B latency 40), met with no margin | r24, bench `write_hold63` |
+| Write throughput at AXI B latency 63 | none, characterization | 2.610 | r24, bench `write_hold63` |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | r24 |
+| Coverage, lines / branches | 90% / 90% | 99.82% / 99.79% | r24 |
 | One-cycle match and allocate | 1 `mesh_clk` cycle | assertion holds in every run | RTL assertion |
 | Completion to first data flit | <= 5 `mesh_clk` cycles | 4 cycles, assertion holds | RTL assertion |
-| Die outline | 263.52 by 131.76 um (34,722 um2) | r20: 263.52 by 131.76 um, 52.3% starting utilization; **r19: 267.84 by 133.92 um, open** | r19, r20 |
-| Mux narrowest pulse / switch time | >= 469 ps / <= 7.5 ns | **468.6 ps at SS and FF (r19 routed), open** / 5.12 ns | r19, `tests/clk_mux` |
-| No unknown control output after reset | none | none (18 passed) | r19, `tests/xprop` |
-| Scan shift through 16 chains | all pass | 16 chains, longest 971 flops | r19 |
-| Placed instances | about 48,000 planned | 83,463 (r19); 83,426 (r20) | r19, r20 |
-| Starting utilization | 52% | 52.3% of the frozen L (r20); 56.8% placed | r20 |
-| Setup at SS, routed, all modes | met | +23.1 ps in high and low (r19) | r19 |
-| Hold at SS and FF, routed, all modes | met | +1.2 ps in high and low at FF; **-8.8 ps in shift at FF, 6 endpoints, open** | r19 |
-| Recovery and removal | met | **-8.4 ps removal at FF in shift on `mem_rst_n`, open** | r19 |
-| Slew at every corner | <= 320 ps | **323.9 ps, 10 pins, open** | r19 |
-| Port buffers | every port that switches | **`axi_rready` feeds logic with no buffer, open** | r19 |
-| Clock insertion, `mesh_clk` / `mem_clk` | <= 350 / 400 ps | 281.8 / 276.6 ps at SS | r19 |
-| Skew per domain, SRAM pins included | <= 80 ps | **95.2 ps on `mesh_clk`, 82.2 ps on `mem_clk` at SS, open**; r20 estimate on global-route wires 73.6 and 84.2 ps | r19, r20 |
-| SLVT share | <= 25% | 1.39% | r19 |
-| Gate-level runs, synthesized and routed netlists | all pass | 24 of 24 | r19 |
-| Routed netlist against the RTL (sign-off rtl) | pass | pass | r19 |
-| Global route overflow | 0 | 0 | r19, r20 |
-| Detailed route markers | 0 | 0 after 27 iterations (12,367 s at 12 threads) | r19 |
-| DRC | no class beyond a stock block's | pass | r19 |
-| LVS and routing shorts | clean | **one short, eleven notch pins on VSS stripes, open** (the frozen outline of r20 has none) | r19 |
-| Static IR drop per rail | <= 3% | **not measured on r19** (a feed point off its grid); 1.83% VDD, 1.69% VSS in r17 | r17, r19 |
-| Clock buffers and clock-pin slew (sign-off clocks) | pass | pass; the mux flops' clock buffers of commit fc43977 close the r17 miss | r19 |
-| Sign-off run, all checks | SIGNOFF PASS | **SIGNOFF FAIL**, 18 passed; failed routing, ir and lvs; structure and crossings failed on stale configuration entries (removed, and both pass since), drc and clocks only on their stale pending rows (removed); open slack, electrical, goals | r19 |
+| Gate-level runs, synthesized and routed netlists | all pass | 24 of 24 | r24 |
+| Routed netlist against the RTL (sign-off rtl, equiv) | pass | pass | r24 |
+| Die outline | 263.52 by 131.76 um (34,722 um2) | 263.52 by 131.76 um, 34,721 um2 | r23 |
+| Starting utilization | 52% | 52.3% of the L; 60.5% after routing and fill | r23, r24 |
+| Placed instances | about 48,000 planned | 83,432 at placement, 88,658 cells after repair | r23, r24 |
+| Setup at SS, all modes | met | +23.3 ps in high and low; +553.7 ps in shift | r24 |
+| Hold at SS, TT and FF, all modes | met | +1.1 ps in high and low at FF; +3.2 ps in shift at FF | r24 |
+| Recovery and removal | met | recovery +573 ps at SS; removal +20.2 ps in shift at FF | r24 |
+| Slew, capacitance, fanout, port buffers | <= 320 ps at every corner; a buffer at every port | slew at most 280.1 ps, capacitance at most 19.4 of 23.04 fF; every port buffered | r24 |
+| Clock insertion, `mesh_clk` / `mem_clk` | <= 350 / 400 ps | 281.4 / 287.4 ps at SS | r24 |
+| Skew per domain, SRAM pins included | <= 80 ps | **88.4 ps on `mesh_clk`, open**; 71.9 ps on `mem_clk` (at SS) | r24 |
+| Mux narrowest pulse / switch time | >= 469 ps / <= 7.5 ns | **468.4 ps at SS, 469.0 ps at FF (under the bar), open** / 4.88 ns | r24 |
+| No unknown control output after reset | none | none (18 passed) | r24, `tests/xprop` |
+| Scan shift through 16 chains | all pass | 16 chains, longest 971 flops | r24 |
+| SLVT share | <= 25% | 1.24% | r24 |
+| Global route overflow | 0 | 0 | r23 |
+| Detailed route markers | 0 | 0 after 7 passes (2,961 s); ECO route 0 after 4 passes (609 s) | r23, r24 |
+| DRC | no class beyond a stock block's | pass | r24 |
+| LVS, routing shorts and opens | clean | pass | r24 |
+| Static IR drop per rail | <= 3% | 2.57% on VDD, 2.43% on VSS at TT | r24 |
+| Power, workload in high mode at TT | none | 187.9 mW (section 5) | r24 |
+| `make signoff` from a clean checkout | well inside one session | 2 hours 47 minutes for r23, 66 minutes more for the ECO stage and its sign-off | r23, r24 |
+| CI from an empty build | 20 minutes | 18 minutes | commit 33f3f1e |
 
-Clock insertion and skew of the routed r19 database in each mode, SRAM
-clock pins included, are given below (`make clock_report`, own check
-`clock_tree`). The limits are 350 ps of insertion on `mesh_clk`, 400 ps on
-`mem_clk` and 80 ps of skew in each domain. In shift both domains run on
-`scan_clk`, which has no insertion limit.
+## 3 Clock trees
+
+Clock insertion and skew of the released database in each mode, SRAM clock
+pins included, are given below (`make clock_report`, own check
+`clock_tree`, run r24). The limits are 350 ps of insertion on `mesh_clk`,
+400 ps on `mem_clk` and 80 ps of skew in each domain. In shift both domains
+run on `scan_clk`, which has no insertion limit.
 
 | Mode | Corner | `mesh_clk` insertion / skew (ps) | `mem_clk` insertion / skew (ps) | SRAM lead, mesh / mem (ps) |
 |---|---|---|---|---|
-| high | SS | 281.8 / **95.2** | 276.6 / **82.2** | 50.4 / 51.1 |
-| high | FF | 195.9 / 67.0 | 193.9 / **81.0** | 33.3 / 36.7 |
-| low | SS | 281.8 / **95.2** | 275.6 / **82.2** | 50.4 / 51.1 |
-| low | FF | 195.9 / 67.0 | 193.2 / **81.0** | 33.3 / 36.7 |
-| shift | SS | 355.4 / **95.2** | 318.3 / **82.2** | 50.4 / 51.1 |
-| shift | FF | 254.1 / 67.0 | 233.9 / **81.0** | 33.3 / 36.7 |
+| high | SS | 281.4 / **88.4** | 287.4 / 71.9 | 46.4 / 43.4 |
+| high | FF | 196.3 / 63.4 | 194.9 / 61.1 | 32.7 / 30.2 |
+| low | SS | 281.4 / **88.4** | 283.1 / 71.9 | 46.4 / 43.4 |
+| low | FF | 196.3 / 63.4 | 193.2 / 61.2 | 32.7 / 30.2 |
+| shift | SS | 345.3 / **88.4** | 301.5 / 71.9 | 46.4 / 43.4 |
+| shift | FF | 246.0 / 63.3 | 215.3 / 61.1 | 32.7 / 30.2 |
+
+Sign-off's clocks check, which judges the registers on port paths and
+leaves the SRAM pins out, passes in every mode and corner.
+
+## 4 Clock mux
 
 The clock mux netlist simulation (`tests/clk_mux/run.sh`, own check
-`clk_mux`) cuts the mux from the routed r19 database with its SPEF and
-switches set points both ways at swept phases, with resets at swept
-phases. Its results are listed below; the bar is 469 ps and 7.5 ns.
+`clk_mux`) cuts the mux from the released database with its SPEF and
+switches set points both ways at 25 phase offsets and 8 select points in
+each direction, with resets at swept phases. Its results on r24 are listed
+below; the bar is 469 ps and 7.5 ns. The FF figure rounds to 469.0 ps but
+lies under the bar.
 
 | Corner | Narrowest pulse (ps) | Duty-cycle distortion, `mem_pll_a` / `mem_pll_b` (ps) | Longest switch (ns) | Switches, errors |
 |---|---|---|---|---|
-| SS | **468.6** | -0.8 / 4.1 | 5.12 | 400, 0 |
-| FF | **468.6** | -0.7 / 2.5 | 4.80 | 400, 0 |
+| SS | **468.4** | 1.1 / 3.4 | 4.88 | 400, 0 |
+| FF | **469.0** | 0.0 / 1.0 | 4.81 | 400, 0 |
 
-## RTL freeze
+## 5 Power
+
+Sign-off's power check runs the sustained workload (`+test=workload`) on
+the routed netlist with extracted parasitics, in high mode at TT, with
+`mesh_clk` at 1 ns and `mem_pll_a` at 0.938 ns, over 4,290.7 ns, and counts
+no glitches. The block draws 187.9 mW (r24), split as listed below.
+
+| Part | Power (mW) |
+|---|---|
+| Register files, their Liberty views (16 macros, 5.5 to 5.7 mW each) | 90.7 |
+| Register files, the power model of 3 mW per macro | 48.0 |
+| Registers | 21.2 |
+| Clock network | 14.6 |
+| Combinational cells | 13.5 |
+| Total (internal 121.3, switching 16.4, leakage 2.2, model 48.0) | 187.9 |
+
+The register-file figures are estimates. The locked configuration adds the
+3 mW power model of each macro to what its Liberty view gives, so each
+register file counts about 8.6 mW. Without the Liberty share the block
+would draw about 97 mW. The static drop of section 2 is taken at this
+power, so it is pessimistic by the same share.
+
+## 6 RTL freeze
 
 The RTL is frozen at commit c10253c (the clock mux's NAND gating). A later
 change to `rtl/` needs a reason from a report, a review or a failing test,
@@ -125,57 +157,30 @@ named in its commit message. Changes since the freeze:
 | 1030cf1 | The request scheduler's 1-bit fast-queue array `fq_two` is declared packed; no function changes | sign-off rtl on the floorplan of the register-true netlist: `fail registers: 5 of 15212 registers' next states differ from the RTL: u_mesh_ctrl.u_req_sched.fq_two[0]` and three more and `s1_two`. An unpacked 1-bit array flattens with element 0 at the top bit, so flop `fq_two[0]` holds element 3 and the comparison paired the wrong elements |
 | bf95452 | The clock mux's merge gate goes from NAND2x1 to NAND2x2 (cell choice only) | OpenSTA on the r18 routed wires with the new BUFx2 SLVT port buffer on `mem_pll_a`: fall minus rise at the mux output -0.38 ps at SS (-0.29 ps at FF) with NAND2x1, against -0.06 ps (-0.31 ps) with NAND2x2. On the r19 routed wires NAND2x2 reads +0.46 / -0.10 ps against +0.23 / -0.03 ps for NAND2x1, so the change does not hold up there; the worst case over both sets of wires and the estimates is 0.46 ps against 0.38 ps, and NAND2x1 is the better choice for the next change |
 
-## Open items
+## 7 Open items
 
-Each item below also stands in `signoff/pending` with its figure.
+The first four items stand in `signoff/pending` with their figures. The
+others are weaknesses that no check fails on.
 
-- slack (r19): setup and hold meet in high and low. In shift at FF, hold
-  misses by 8.8 ps on the request FIFO's write-pointer synchronizer (6
-  endpoints) and removal by 8.4 ps on `mem_rst_n` into the memory reset
-  synchronizer. Routing took about 13 ps of hold from these crossings that
-  the placement estimate did not show. Commit 1811497 gives the
-  synchronizers' first stages and the reset synchronizers a 25 ps hold
-  margin of their own in the shift clock session, from delay cells on those
-  pins alone (47 cells on 27 of 34 pins on the r20 clock-tree database),
-  since a 30 ps margin for every endpoint put each scan hop under repair
-  (r19). No run carries it yet.
-- electrical (r19): ten scan-enable pins reach 323.9 ps of slew against
-  320 ps on the extracted wires, and `axi_rready` feeds logic inside as well
-  as its port. Commit 1811497 puts a buffer in front of the inside loads of
-  every such output; no run carries it yet.
-- lvs and routing (r19): eleven M5 pins on the notch's north edge touch the
-  ends of VSS stripes, which the router never reports because it takes both
-  as fixed. The frozen outline of r20 has no such pin, and the floorplan
-  check now fails on any signal pin that touches a supply wire.
-- ir (r19): a bump feed point lies off r19's grid, because the feed points
-  follow the frozen outline. The drop was last measured on r17.
-- goals: r19's die is 267.84 by 133.92 um against the frozen 263.52 by
-  131.76 um; r20 takes the frozen outline.
-- Skew with the SRAM pins included misses 80 ps: 95.2 ps on `mesh_clk` and
-  82.2 ps on `mem_clk` at SS in r19 (84.2 and 93.2 ps in r18). The skew is
-  the SRAM pins' lead plus the late tail of the registers (r19 `mesh_clk`:
-  earliest 186.6 ps, mean 261.1 ps, latest 281.8 ps, lead 50.4 ps), and the
-  taps were sized on placement estimates that routing did not bear out. The
-  global-route stage now sizes the taps on global-route wires after setup
-  repair (commit 72bf6e9). On a copy of r19 this took the estimate from
-  94.4 and 89.9 ps to 72.9 and 67.2 ps, and in r20 to 73.6 and 84.2 ps,
-  where `mem_clk` stays over because its late tail is 30.5 ps and one size
-  step moves a lead by 15 to 40 ps. The cause of the EST-0104 stop after
-  sizing was the estimator's list of stale nets, which only a placement
-  estimate empties (runs/r19_tap_sizing.rst).
-- The clock mux's narrowest output pulse is 468.6 ps at SS and FF with the
-  routed delays of r19, against 469 ps, with no glitch in 400 switches at
-  swept phases. The bar is the half period of `mem_pll_a` itself, so any
-  rise and fall difference of the path misses it. Three attempts are
-  recorded: AND and OR gates (5 to 16 ps), NAND gating (r17, r18), and drive
-  strengths chosen from each PLL pin to the output with a port buffer
-  (commit bf95452), which leave 0.2 to 0.5 ps of distortion that moves with
-  the wires by as much. The item stays open with its best figure.
-- The timing ECO on the routed database (`make eco`, `ECO_STEPS`) repairs on
-  extracted parasitics and routes only the nets of changed cells, but no
-  step has yet ended with zero router markers on snb: the first pass left
-  57 markers on r19 with four nets changed, and the router's later passes
-  were not run (runs/r19_eco.rst). `ECO_STEPS` stays empty.
+- Skew with the SRAM clock pins included misses 80 ps on `mesh_clk`:
+  88.4 ps at SS in r24 (63.4 ps at FF), where `mem_clk` meets
+  it with 71.9 ps. The skew is the SRAM pins' lead plus the late tail of
+  the registers (r24 `mesh_clk` at SS: earliest 193.1 ps, mean 257.3 ps,
+  latest 281.4 ps, lead 46.4 ps). Three attempts are recorded: tap
+  buffers of their own for the SRAM clock pins (runs/r15_cts_taps.rst), a
+  lead band for those taps at the clock-tree stage (r18, r19), and taps
+  sized on global-route wires after setup repair (runs/r19_tap_sizing.rst,
+  from r20 on), which took the global-route estimate to 78.6 ps. The
+  routed trees spread about 10 ps more than that estimate. Sign-off's
+  clocks check, which leaves the SRAM pins out, passes.
+- The clock mux's narrowest output pulse is 468.4 ps at SS and 469.0 ps at
+  FF with the routed delays of r24, against 469 ps, with no glitch in 400
+  switches at swept phases. The bar is the half period of `mem_pll_a`
+  itself, so any difference between the rise and fall delays of the path
+  misses it. Three attempts are recorded: AND and OR gates (5 to 16 ps),
+  NAND gating (r17, r18), and drive strengths chosen from each PLL pin to
+  the output with a port buffer (commit bf95452), which leave 0.2 to 1.1 ps
+  of distortion that moves with the wires by as much.
 - A poisoned word that takes a two-bit injected upset loses its poison: the
   syndrome 0x7F becomes 0x62, the column of data bit 31, and is corrected
   as a single-bit error, so W carries `axi_wuser` 0 with Comp OK and TXDAT
@@ -195,33 +200,37 @@ Each item below also stands in `signoff/pending` with its figure.
   `mesh_clk` cycles per line at any B latency. At an AXI B latency of 63
   cycles a line takes 2.610 cycles, which needs more DBIDs than trackers
   (specification section 8.2).
-- The mutant draw passes at its bar (28 of 30 with the row upsets of the
-  `errors` run, 26 of 30 before). The two survivors of all modules cannot be
-  seen at the ports: the write-header read enable (a read that no output
-  uses) and the run term of the write-response push (visible only with a B
-  that breaks AXI). The row upsets reach every word of both buffers, where
-  ECC_INJECT reaches word 0 only, and now catch the check-bit correction
-  constant of read-buffer word 2 and bit 5 of the write buffer's syndrome in
-  word 2. The control draw's survivor is the read-buffer read enable of the
-  read return stuck at 1, a read whose data nothing takes; the command's
-  set-aside analysis did not decide it.
+- The mutant draw passes at its bar (28 of 30, control 19 of 20). The two
+  survivors of all modules cannot be seen at the ports: the write-header
+  read enable (a read that no output uses) and the run term of the
+  write-response push (visible only with a B that breaks AXI). The control
+  draw's survivor is the read-buffer read enable of the read return stuck
+  at 1, a read whose data nothing takes; the command's set-aside analysis
+  did not decide it.
+- Hold margins are thin. High and low modes hold with +1.1 ps at FF on
+  scan inputs, which the ECO step of shift mode does not repair, and the
+  shift step repairs to a 4 ps margin on the wires of its own extraction.
+- The ECO step routed 14 clock nets again besides its own 12 nets (both
+  roots, the first two levels of each tree, seven SRAM taps). Their
+  effect is inside the r24 figures, but a larger ECO may move the trees
+  more.
+- The register-file power counts each macro twice over: its Liberty view
+  gives about 5.6 mW on the workload, and the locked configuration adds
+  the 3 mW of the power model to it (section 5).
 - The `reset_mem` and `same_line` runs no longer stall on a folded-tag
   collision: the memory model lets R go while a write waits on a shared
   tag (2,000 of 2,000 and 1,000 of 1,000 seeds pass). Sign-off runs one
-  seed.
-- `make signoff` from a clean checkout has not been run in one piece. Its
-  stages took about six hours of wall clock in r19 beside other work,
-  detailed routing 3.4 hours of it.
+  seed of each.
 
-## Hand-off views
+## 8 Hand-off views
 
 `make views` builds the views of `build/snb/final` into `build/snb/views`
 and reads each back with the tool that will use it; none is committed.
 `VIEWS_FROM` names another finished database folder and `VIEWS_DIR` another
 output folder. Each OpenROAD session takes `VIEWS_THREADS` threads (2 by
 default), so `make -j2 VIEWS_THREADS=1 views` runs two sessions at a time on
-two threads. From an empty output folder this took 15 minutes on the shared
-machine. The views are described in doc/views.rst.
+two threads. From an empty output folder this took 587 s for the released
+database (r24). The views are described in doc/views.rst.
 
 The integration SDC of each mode and corner is written in an OpenROAD
 session of its own, with only that corner's Liberty and `snb.spef` loaded,
@@ -234,11 +243,11 @@ command is counted by name. When `write_sdc` writes no command of a name
 that was called, the session stops with the file and line of the first call,
 so a constraint cannot be dropped from the integration SDC unseen.
 
-On the routed r19 database every read-back passed, as listed below.
+On the released database of r24 every read-back passed, as listed below.
 
-| View | Read back by | Result on r19 |
+| View | Read back by | Result on r24 |
 |---|---|---|
-| `snb.gds`, with fill | KLayout | 418,485 instances, 16 register files without layout (the kit has no GDS for them) |
+| `snb.gds`, with fill | KLayout | 387,408 instances (293,263 of them fill), 16 register files without layout (the kit has no GDS for them) |
 | `snb.lef`, the L with pins and obstructions per layer | OpenROAD, with the netlists | 1,856 pins, ports match the netlist |
 | `snb.v`, `snb_pg.v` | OpenROAD (read_lef, read_verilog, link) | instance counts match the database |
 | `snb.spef` (one extraction rule set serves SS, TT and FF) | OpenROAD, in every model session | every driver with a load annotated |
@@ -257,7 +266,7 @@ latency in it. The SDC check goes by command name, so a lost call of a
 command that is written for its other calls passes unseen, and so does an
 option or value that `write_sdc` leaves out.
 
-## Building and testing
+## 9 Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after it installs
 Icarus Verilog, make and Python 3 from Debian where they are missing. It
@@ -323,21 +332,27 @@ earlier stages behind it, so `make views` and `make clock_report` would
 first run the whole flow from synthesis to rebuild it. Mark the copy as old
 to avoid that, for example
 `make -o build/snb/final/snb.odb -o build/snb/final/snb.gds views` and
-`make -o build/snb/final/snb.odb clock_report`. A `VIEWS_FROM` folder
-other than `build/snb/final` is always taken as it stands, and `make own`
-never starts the flow.
+`make -o build/snb/final/snb.odb clock_report`. Views already built stay
+as they are under that mark, so remove `build/snb/views` first when the
+final folder has changed. In a build that holds every stage, mark the
+finish stage instead (`make -o build/snb/finish/snb.odb views`), which
+rebuilds the views of a newer final database and nothing else. A
+`VIEWS_FROM` folder other than `build/snb/final` is always taken as it
+stands, and `make own` never starts the flow.
 
-## Own checks
+## 10 Own checks
 
 Each check that the project writes for itself was seen to fail once on a bad
 input, as listed below. None of them repeats a check of the sign-off
 command, except that the floorplan check's supply-contact rule finds on the
 placed database the pin shorts that sign-off's routing and lvs checks find
-only after routing. `make own` runs the six checks on the final database,
-each ending in a line `own: NAME PASS` or `FAIL` with its figure, and then
-`own: N passed, N failed`, and fails if any check fails. On r19 it gives 4
-passed and 2 failed, `clock_tree` (skew) and `clk_mux` (468.6 ps), both in
-the open items, and `make clock_report` fails on the same skew.
+only after routing. `make own` runs the six checks, five on the final
+database and the four-state simulation on the RTL, each ending in a line
+`own: NAME PASS` or `FAIL` with its figure, and then `own: N passed, N
+failed`, and fails if any check fails. On the released database (r24) it
+gives 4 passed and 2 failed, `clock_tree` (88.4 ps of skew) and `clk_mux`
+(468.4 ps), both in the open items, and `make clock_report` fails on the
+same skew. It took 782 s at 8 threads.
 `make signoff` runs the same checks after the sign-off command, and
 `make ci` runs the unit test, the clock mux simulation and the floorplan and
 scan check.
@@ -357,7 +372,7 @@ scan check.
 | Write rate at a 63-cycle hold | bench `write_hold63` | A B latency of 42 under the old count of the hold (62.02 cycles, BENCH FAIL) |
 | Row upsets in every word of both data buffers | bench `errors` | The write buffer's word-2 syndrome bit 5 forced to 1 in a scratch copy of the RTL (BENCH FAIL on the W beat's `axi_wuser`; the bench before the row upsets passed it) |
 
-## Tools
+## 11 Tools
 
 The project needs the machine's `signoff` command (the sign-off), whose
 `/opt/signoff/sdc.tcl` the mode SDCs source for their port budgets,
@@ -371,7 +386,7 @@ has OpenROAD 26Q2, OpenSTA 3.1.0, Yosys 0.69, Verilator 5.046, Icarus
 Verilog 13.0, KLayout 0.30.8 and GNU make 4.4.1. Only a SIGNOFF PASS of
 `signoff run signoff/snb.toml` signs the block off.
 
-## Layout of the repository
+## 12 Layout of the repository
 
 The files are arranged as listed below.
 
