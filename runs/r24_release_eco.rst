@@ -115,3 +115,25 @@ What went unchecked
 - The two testbench runs that fail on the design (``+double_upset`` and
   ``+ue_both_beats``) are outside the run list, so sign-off's bench does
   not see them.
+
+Worst paths
+-----------
+
+The worst setup path at SS is the one that r18 missed by 29.1 ps, from the
+request scheduler's ``s1_id[1]`` through four buffers and eight gates into
+the request FIFO's write data; the SRAM tap's 46 ps lead on the capture
+clock holds it at +23.3 ps (excerpt of ``timing/high/SS/setup.rpt``)::
+
+    Startpoint: u_mesh_ctrl.u_req_sched.s1_id[1]_reg
+    Endpoint: u_req_fifo.u_ram_lo.u_ram
+      0.2526 ^ u_mesh_ctrl.u_req_sched.s1_id[1]_reg/CLK (SDFHx1_ASAP7_75t_L)
+      0.6145 v place4187/Y (BUFx2_ASAP7_75t_L)              fanout 26
+      1.0956 v u_req_fifo.u_ram_lo.u_ram/wdata_in[44] (fakeregfile_32x46)
+      1.1857 ^ u_req_fifo.u_ram_lo.u_ram/wclk (fakeregfile_32x46)
+     -0.0500   library setup time
+      0.0233   slack (MET)
+
+The worst hold paths start at input ports: +1.1 ps at FF in high and low mode
+(``scan_in[10]`` to ``u_cmpl_fifo.u_rc_fifo.store[477]_reg/SI``) and +3.2 ps
+at FF in shift mode (``chi_rxdat_flit[27]`` to
+``u_chi_link.rxdat_pin[27]_reg/D``).
