@@ -12,8 +12,8 @@ and the hand-off views in [doc/views.rst](doc/views.rst).
 
 ![snb after routing](doc/images/snb_route.png)
 
-The picture shows the L of 263.52 by 131.76 um after the detailed route of
-release run r23 (commit 33f3f1e, fill left out). The read buffers form a row
+The picture shows the released L of 263.52 by 131.76 um after the detailed
+route of run r23 and the ECO of run r24 (commit 919f1d3, fill left out). The read buffers form a row
 in the west body, the read-header and request-FIFO macros sit at the inner
 corner and the write buffers run along the east arm. The CHI pins are on
 the north edge and the AXI pins on the notch.
@@ -339,6 +339,15 @@ finish stage instead (`make -o build/snb/finish/snb.odb views`), which
 rebuilds the views of a newer final database and nothing else. A
 `VIEWS_FROM` folder other than `build/snb/final` is always taken as it
 stands, and `make own` never starts the flow.
+
+These steps were followed as written in a clean clone of 919f1d3 with the
+final folder and chain report of r24 copied in: `make -j2
+VIEWS_THREADS=1 -o build/snb/final/snb.odb -o build/snb/final/snb.gds
+views` built and read back every view in 429 s, and `make own THREADS=4`
+gave the six results of r24 in 595 s. In another clean clone, `make unit`,
+`make clk-mux`, `make bench` (`SIGNOFF PARTIAL`, 4 passed, lock not
+applicable there), `make model`, `make synth`, `make floorplan` and `make
+drop` ran as the table above says.
 
 ## 10 Own checks
 
