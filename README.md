@@ -27,7 +27,9 @@ the `mesh_clk` skew over 80 ps with the SRAM clock pins included and the
 clock mux's narrowest pulse just under a 1,066 MHz half period, so `make
 signoff` ends with two own checks failed, and two testbench runs that are
 kept out of the run list fail on the design. These four items stand in
-`signoff/pending` and in section 7.
+`signoff/pending` and in section 7, beside a fifth row on the locked power
+model, which counts each register file at about 8.6 mW where the
+requirement takes 3 mW.
 
 The figures of the release come from two runs in one build folder on this
 machine. Run r23 ran `make signoff` from a clean clone of commit 33f3f1e
@@ -159,8 +161,9 @@ named in its commit message. Changes since the freeze:
 
 ## 7 Open items
 
-The first four items stand in `signoff/pending` with their figures. The
-others are weaknesses that no check fails on.
+The first four items and the register-file power stand in
+`signoff/pending` with their figures. The others are weaknesses that no
+check fails on.
 
 - Skew with the SRAM clock pins included misses 80 ps on `mesh_clk`:
   88.4 ps at SS in r24 (63.4 ps at FF), where `mem_clk` meets
@@ -216,7 +219,9 @@ others are weaknesses that no check fails on.
   more.
 - The register-file power counts each macro twice over: its Liberty view
   gives about 5.6 mW on the workload, and the locked configuration adds
-  the 3 mW of the power model to it (section 5).
+  the 3 mW of the power model to it (section 5), where the requirement
+  takes each SRAM as 3 mW. The drop passes with this pessimism, and the
+  limit is kept as locked.
 - The `reset_mem` and `same_line` runs no longer stall on a folded-tag
   collision: the memory model lets R go while a write waits on a shared
   tag (2,000 of 2,000 and 1,000 of 1,000 seeds pass). Sign-off runs one
