@@ -137,3 +137,15 @@ The worst hold paths start at input ports: +1.1 ps at FF in high and low mode
 (``scan_in[10]`` to ``u_cmpl_fifo.u_rc_fifo.store[477]_reg/SI``) and +3.2 ps
 at FF in shift mode (``chi_rxdat_flit[27]`` to
 ``u_chi_link.rxdat_pin[27]_reg/D``).
+
+Release bars
+------------
+
+``signoff run signoff/snb.toml --release -j 6 --out build/signoff_release``
+on the same database, after the own checks, passed in 3,138 s::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS snb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared every figure that r24 wrote to
+``runs/signoff.csv`` with this run's.

@@ -46,8 +46,11 @@ runs r21 and r22 repeated each other exactly at the same thread counts.
 On this one, r23 repeated them up to the global route's hold repair, which
 inserted one buffer fewer than r22's.
 
-Commits after 919f1d3 change only documents, run records, the text of the
-pending rows and `runs/signoff.csv`.
+`signoff run signoff/snb.toml --release` on the same database passed
+(`SIGNOFF PASS snb: 29 passed`, the record check comparing every recorded
+figure with `runs/signoff.csv`), in 3,138 s at `-j 6`. Commits after
+919f1d3 change only documents, run records, the pending list (its text and
+the `sram_power` row) and `runs/signoff.csv`.
 
 ## 2 Targets and results
 
