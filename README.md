@@ -13,9 +13,10 @@ and the hand-off views in [doc/views.rst](doc/views.rst).
 ![snb after routing](doc/images/snb_route.png)
 
 The picture shows the released L of 263.52 by 131.76 um after the detailed
-route of run r23 and the ECO of run r24 (commit 919f1d3, fill left out). The read buffers form a row
-in the west body, the read-header and request-FIFO macros sit at the inner
-corner and the write buffers run along the east arm. The CHI pins are on
+route of run r23 and the ECO of run r24 (commit 919f1d3, fill left out).
+The read buffers form a row in the west body, the read-header and
+request-FIFO macros sit at the inner corner and the write buffers run along
+the east arm. The CHI pins are on
 the north edge and the AXI pins on the notch.
 
 ## 1 Status
