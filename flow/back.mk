@@ -75,16 +75,19 @@ $(BACK_FINISH)/snb.odb: $(SNB_BUILD)/route.odb flow/snb/finish.tcl $(BACK_SETUP)
 # each mode whose clocks differ (low mode shares the trees and the hold
 # paths of high mode; shift has its own). A step that changes no cell
 # routes nothing. The last step's views become final/.
-# The default is the hold step of shift mode at FF, the one mode and corner
-# that the routed database of run r23 missed (-3.7 ps). The whole sequence
-# is ECO_STEPS="high:SS low:SS high:FF shift:FF".
+# The SS step of high mode also trims the SRAM clock taps on the extracted
+# wires (eco.tcl), which takes lead from the SRAM inputs; the FF steps of
+# high and shift mode then repair the hold that this and the routed wires
+# leave. Run r23's routed database missed hold only in shift at FF
+# (-3.7 ps), and high mode at FF held +1.1 ps. Low mode shares the trees
+# and hold paths of high mode.
 # A file flow/snb/eco_mends_MODE_CORNERS.tcl, where present, adds the
 # delay cells of its step (see eco.tcl).
 # A step that ends with nets that only a new route can mend (DRT-1231, or
 # markers on nets that the router may not rip up) lists them in its
 # .reroute file and exits with code 3. It then runs again, and routes those
 # nets as well.
-ECO_STEPS ?= shift:FF
+ECO_STEPS ?= high:SS high:FF shift:FF
 ECO_MENDS := $(wildcard flow/snb/eco_mends_*.tcl)
 
 eco: $(BACK_FINAL)/snb.odb

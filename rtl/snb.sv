@@ -245,7 +245,7 @@ module snb
   logic                  wcmpl_valid;
   logic [4:0]            wcmpl_id;
   logic [1:0]            wcmpl_resp;
-  logic                  wcmpl_wbuf_err;
+  logic [1:0]            wcmpl_wbuf_ue_beats;
   logic                  wcmpl_pop;
   logic                  wbuf_done_valid;
   logic [4:0]            wbuf_done_dbid;
@@ -289,7 +289,7 @@ module snb
     .wcmpl_valid        (wcmpl_valid),
     .wcmpl_id           (wcmpl_id),
     .wcmpl_resp         (wcmpl_resp),
-    .wcmpl_wbuf_err     (wcmpl_wbuf_err),
+    .wcmpl_wbuf_ue_beats (wcmpl_wbuf_ue_beats),
     .wcmpl_pop          (wcmpl_pop),
     .wbuf_done_valid    (wbuf_done_valid),
     .wbuf_done_dbid     (wbuf_done_dbid),
@@ -402,7 +402,7 @@ module snb
   logic                  wc_push;
   logic [4:0]            wc_push_id;
   logic [1:0]            wc_push_resp;
-  logic                  wc_push_wbuf_err;
+  logic [1:0]            wc_push_wbuf_ue_beats;
 
   snb_cmpl_fifo u_cmpl_fifo (
     .mem_clk            (mem_clock),
@@ -415,7 +415,7 @@ module snb
     .wc_push            (wc_push),
     .wc_push_id         (wc_push_id),
     .wc_push_resp       (wc_push_resp),
-    .wc_push_wbuf_err   (wc_push_wbuf_err),
+    .wc_push_wbuf_ue_beats (wc_push_wbuf_ue_beats),
     .mesh_clk           (mesh_clock),
     .mesh_rst_n         (mesh_rst_sync_n),
     .mesh_run           (mesh_xing_run),
@@ -427,7 +427,7 @@ module snb
     .wc_valid           (wcmpl_valid),
     .wc_id              (wcmpl_id),
     .wc_resp            (wcmpl_resp),
-    .wc_wbuf_err        (wcmpl_wbuf_err),
+    .wc_wbuf_ue_beats   (wcmpl_wbuf_ue_beats),
     .wc_pop             (wcmpl_pop)
   );
 
@@ -461,7 +461,7 @@ module snb
     .wc_push            (wc_push),
     .wc_push_id         (wc_push_id),
     .wc_push_resp       (wc_push_resp),
-    .wc_push_wbuf_err   (wc_push_wbuf_err),
+    .wc_push_wbuf_ue_beats (wc_push_wbuf_ue_beats),
     .axi_arid           (axi_arid),
     .axi_araddr         (axi_araddr),
     .axi_arlen          (axi_arlen),

@@ -32,7 +32,7 @@ module snb_axi_issue
   output logic                wc_push,
   output logic [4:0]          wc_push_id,
   output logic [1:0]          wc_push_resp,
-  output logic                wc_push_wbuf_err,
+  output logic [1:0]          wc_push_wbuf_ue_beats,
   output logic [AXI_ID_W-1:0] axi_arid,
   output logic [ADDR_W-1:0]   axi_araddr,
   output logic [7:0]          axi_arlen,
@@ -386,14 +386,15 @@ module snb_axi_issue
   // ==========================================================================
   logic [WR_TRACKERS-1:0] w_out;
   logic [WR_TRACKERS-1:0] w_stale;
-  logic [WR_TRACKERS-1:0] wbuf_err;
+  // W beats of each write that carried an uncorrectable word, 0 to 2
+  logic [WR_TRACKERS-1:0][1:0] wbuf_ue_beats;
   logic [RD_TRACKERS-1:0] r_stale;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_out <= '0;
       w_stale <= '0;
-      wbuf_err <= '0;
+      wbuf_ue_beats <= '0;
     end else begin
       if (clear)
         w_stale <= w_stale | w_out;
@@ -401,11 +402,13 @@ module snb_axi_issue
         w_out[b_id[4:0]] <= 1'b0;
         w_stale[b_id[4:0]] <= 1'b0;
       end
+      // A write has at most two W beats, so the count cannot wrap before
+      // the write's next issue clears it
       if (w_meta_valid[2] && wb_rd_ue)
-        wbuf_err[w_meta_id[2]] <= 1'b1;
+        wbuf_ue_beats[w_meta_id[2]] <= wbuf_ue_beats[w_meta_id[2]] + 2'd1;
       if (issue_write) begin
         w_out[h1.id[4:0]] <= 1'b1;
-        wbuf_err[h1.id[4:0]] <= 1'b0;
+        wbuf_ue_beats[h1.id[4:0]] <= 2'd0;
       end
     end
   end
@@ -414,7 +417,7 @@ module snb_axi_issue
   assign wc_push = b_valid && !w_stale[b_id[4:0]] && !clear;
   assign wc_push_id = b_id[4:0];
   assign wc_push_resp = b_resp;
-  assign wc_push_wbuf_err = wbuf_err[b_id[4:0]];
+  assign wc_push_wbuf_ue_beats = wbuf_ue_beats[b_id[4:0]];
 
   // ==========================================================================
   // R beats into the read buffer

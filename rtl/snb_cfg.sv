@@ -30,7 +30,7 @@ module snb_cfg
   input  logic                rbuf_ce_event,
   input  logic                rbuf_ue_event,
   input  logic [ADDR_W-1:0]   rbuf_ue_addr,
-  input  logic                wbuf_ue_event,
+  input  logic [1:0]          wbuf_ue_beats,
   input  logic                axi_rd_err_event,
   input  logic                axi_wr_err_event
 );
@@ -75,8 +75,12 @@ module snb_cfg
   // Registers
   // --------------------------------------------------------------------------
   logic [1:0] ue_increment;
+  logic       wbuf_ue_event;
 
-  assign ue_increment = 2'(rbuf_ue_event) + 2'(wbuf_ue_event);
+  // UE_COUNT counts read flits and W beats (interface section 6). A write's
+  // W beats with an uncorrectable word, at most two, are counted at its Comp.
+  assign ue_increment = 2'(rbuf_ue_event) + wbuf_ue_beats;
+  assign wbuf_ue_event = wbuf_ue_beats != 2'd0;
 
   // A write wins over a clear or a count in the same cycle. A new error wins
   // over a write-one-to-clear.

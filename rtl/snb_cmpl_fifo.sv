@@ -14,7 +14,7 @@ module snb_cmpl_fifo (
   input  logic       wc_push,
   input  logic [4:0] wc_push_id,
   input  logic [1:0] wc_push_resp,
-  input  logic       wc_push_wbuf_err,
+  input  logic [1:0] wc_push_wbuf_ue_beats,
   input  logic       mesh_clk,
   input  logic       mesh_rst_n,
   input  logic       mesh_run,
@@ -26,7 +26,7 @@ module snb_cmpl_fifo (
   output logic       wc_valid,
   output logic [4:0] wc_id,
   output logic [1:0] wc_resp,
-  output logic       wc_wbuf_err,
+  output logic [1:0] wc_wbuf_ue_beats,
   input  logic       wc_pop
 );
 
@@ -60,19 +60,19 @@ module snb_cmpl_fifo (
   // Write responses, 32 entries
   snb_xing_fifo #(
     .DEPTH_LOG2 (5),
-    .WIDTH      (8)
+    .WIDTH      (9)
   ) u_wc_fifo (
     .wr_clk     (mem_clk),
     .wr_clear   (mem_clear),
     .push       (wc_write),
-    .push_data  ({wc_push_id, wc_push_resp, wc_push_wbuf_err}),
+    .push_data  ({wc_push_id, wc_push_resp, wc_push_wbuf_ue_beats}),
     .rd_clk     (mesh_clk),
     .rd_rst_n   (mesh_rst_n),
     .rd_run     (mesh_run),
     .rd_clear   (mesh_clear),
     .pop        (wc_pop),
     .pop_valid  (wc_valid),
-    .head_data  ({wc_id, wc_resp, wc_wbuf_err})
+    .head_data  ({wc_id, wc_resp, wc_wbuf_ue_beats})
   );
 
 endmodule

@@ -34,7 +34,7 @@ module snb_mesh_ctrl
   input  logic               wcmpl_valid,
   input  logic [4:0]         wcmpl_id,
   input  logic [1:0]         wcmpl_resp,
-  input  logic               wcmpl_wbuf_err,
+  input  logic [1:0]         wcmpl_wbuf_ue_beats,
   output logic               wcmpl_pop,
   input  logic               wbuf_done_valid,
   // Decode counts write data from RXDAT itself
@@ -157,7 +157,7 @@ module snb_mesh_ctrl
     .wcmpl_valid       (wcmpl_valid),
     .wcmpl_id          (wcmpl_id),
     .wcmpl_resp        (wcmpl_resp),
-    .wcmpl_wbuf_err    (wcmpl_wbuf_err),
+    .wcmpl_wbuf_err    (wcmpl_wbuf_ue_beats != 2'd0),
     .wcmpl_pop         (wcmpl_pop),
     .rcmpl_pop         (rcmpl_pop),
     .rcmpl_id          (rcmpl_id),
@@ -392,7 +392,7 @@ module snb_mesh_ctrl
     .rbuf_ce_event    (ce_event),
     .rbuf_ue_event    (ue_event),
     .rbuf_ue_addr     (ue_addr),
-    .wbuf_ue_event    (wcmpl_pop && wcmpl_wbuf_err),
+    .wbuf_ue_beats    (wcmpl_pop ? wcmpl_wbuf_ue_beats : 2'd0),
     .axi_rd_err_event (rcmpl_pop && rcmpl_resp[1]),
     .axi_wr_err_event (wcmpl_pop && wcmpl_resp[1])
   );

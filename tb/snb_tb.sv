@@ -1740,19 +1740,15 @@ module snb_tb;
     end
     read_error_registers("single upsets in poisoned words");
 
-    // Uncorrectable words in both beats of one write
-    // UE_COUNT must count two W beats. The design counts the write once, at
-    // its Comp, so this case runs only with +ue_both_beats and stays out of
-    // the run list.
-    if ($test$plusargs("ue_both_beats")) begin
-      clear_error_registers("two-bit upsets in both beats");
-      w = sb.make_write(random_line(4'h1), 3'd6, "two-bit upsets in words 1 and 6 of one write");
-      w.upset[1] = double_upset(0);
-      w.upset[6] = double_upset(2);
-      send(w);
-      wait_idle(1000, w.label);
-      read_error_registers("two-bit upsets in both beats");
-    end
+    // Uncorrectable words in both beats of one write: UE_COUNT counts two
+    // W beats (interface section 6)
+    clear_error_registers("two-bit upsets in both beats");
+    w = sb.make_write(random_line(4'h1), 3'd6, "two-bit upsets in words 1 and 6 of one write");
+    w.upset[1] = double_upset(0);
+    w.upset[6] = double_upset(2);
+    send(w);
+    wait_idle(1000, w.label);
+    read_error_registers("two-bit upsets in both beats");
 
     check(snb_upset_pkg::armed.size() == 0,
           $sformatf("%0d armed upsets were never written", snb_upset_pkg::armed.size()));

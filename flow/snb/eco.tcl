@@ -133,6 +133,129 @@ foreach bterm [$block getBTerms] {
 }
 puts "FIGURE eco_port_buffers $port_buffers"
 
+# ----------------------------------------------------------------------------
+# SRAM clock tap trim
+# ----------------------------------------------------------------------------
+# The SRAM clock pins lead the registers on purpose (taps.tcl), and the
+# earliest of them sets each domain's skew. The taps are sized on
+# global-route wires, and the routed wires moved them: in run r24 the tap of
+# u_rbuf.g_macro[4] rclk, a BUFx8 LVT on the root net, reached its pin at
+# 193.1 ps at SS against 201.9 ps for the next SRAM pin and 281.4 ps for the
+# latest register, 88.4 ps of skew. In the SS session of a functional mode
+# each tap whose pin lies more than the skew limit less a guard before the
+# latest register is given the master, among the threshold flavours of its
+# size and then among every tap size, whose arrival on the extracted wires
+# is the earliest at or after that floor. A flavour of the same size has
+# the same outline and pins (checked below), so its nets keep their wires.
+# A master is refused that takes the pin's lead under the lead floor, its
+# read data under lead_setup_keep of setup, or its slew over 250 ps.
+set trim_skew_guard 2.0
+set trim_slew_limit 250.0
+set trim_masters {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f} {
+  foreach flavour {R L SL} {
+    lappend trim_masters ${size}_ASAP7_75t_$flavour
+  }
+}
+
+# Outline and pin shapes of a master, which a flavour swap must keep
+proc master_shape {name} {
+  set master [[ord::get_db] findMaster $name]
+  set shape [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shape [$mterm getName] [lsort $boxes]
+  }
+  return $shape
+}
+
+proc same_footprint {a b} {
+  return [expr {[master_shape $a] eq [master_shape $b]}]
+}
+
+proc trim_sram_taps {} {
+  set block [ord::get_db_block]
+  set swaps 0
+  foreach {domain cell} $::root_cells {
+    sta::find_timing
+    set registers {}
+    set srams {}
+    foreach {pin is_block} [tap_tree_sinks [tap_root_net $cell]] {
+      if {$is_block} {
+        lappend srams $pin
+      } else {
+        lappend registers [tap_arrival $pin]
+      }
+    }
+    set latest [tcl::mathfunc::max {*}$registers]
+    set mean   [expr {[tcl::mathop::+ {*}$registers] / double([llength $registers])}]
+    set floor  [expr {$latest - $::domain_skew_limit + $::trim_skew_guard}]
+    set last   [expr {$mean - $::lead_floor}]
+    puts [format "eco: trim %s registers mean %.1f latest %.1f ps, SRAM pins from %.1f to %.1f ps" \
+      $domain $mean $latest $floor $last]
+    foreach pin $srams {
+      set before [tap_arrival $pin]
+      if {$before >= $floor} {
+        continue
+      }
+      lassign [split $pin /] inst_name term_name
+      set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+        puts "eco: trim $pin at [format %.1f $before] ps has no tap of its own"
+        continue
+      }
+      set tap [$driver getInst]
+      set tap_name [$tap getName]
+      set original [[$tap getMaster] getName]
+      set read_setup [lindex [sram_pin_slacks $pin] 1]
+      set choice ""
+      set trials {}
+      foreach master $::trim_masters {
+        if {$master eq $original} {
+          continue
+        }
+        replace_cell $tap_name $master
+        sta::find_timing
+        set arrival [tap_arrival $pin]
+        set slew [get_property [get_pins $pin] slew_max]
+        set same [same_footprint $master $original]
+        if {$arrival >= $floor && $arrival <= $last && $slew <= $::trim_slew_limit &&
+            $read_setup - ($arrival - $before) >= $::lead_setup_keep} {
+          lappend trials [list [expr {!$same}] $arrival $master $slew]
+        }
+      }
+      replace_cell $tap_name $original
+      if {[llength $trials] == 0} {
+        puts [format "eco: trim %s at %.1f ps: no master of the tap reaches %.1f ps" $pin $before $floor]
+        continue
+      }
+      # A master of the same footprint first, then the earliest arrival
+      # (lsort keeps the order of equal elements)
+      set best [lindex [lsort -integer -index 0 [lsort -real -index 1 $trials]] 0]
+      lassign $best moved arrival master slew
+      replace_cell $tap_name $master
+      incr swaps
+      puts [format "eco: trim %s tap %s %s -> %s, %.1f -> %.1f ps, slew %.0f ps%s" \
+        $pin $tap_name $original $master $before $arrival $slew [expr {$moved ? ", new outline" : ""}]]
+    }
+  }
+  sta::find_timing
+  return $swaps
+}
+
+set trim_swaps 0
+if {$corners eq "SS" && $mode ne "shift"} {
+  source flow/snb/taps.tcl
+  set trim_swaps [trim_sram_taps]
+}
+puts "FIGURE eco_trim_swaps $trim_swaps"
+
 repair_design -slew_margin 10
 
 # The resizer judges a net by the slew at its driver, so a strong driver
@@ -222,6 +345,7 @@ foreach inst $locked {
 # Changed cells and nets
 # ----------------------------------------------------------------------------
 set new_cells     0
+set swapped_in_place 0
 set resized_cells 0
 set moved_cells   0
 set changed_insts {}
@@ -231,6 +355,12 @@ foreach inst [$block getInsts] {
     incr new_cells
   } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
     incr resized_cells
+    # A flavour swap in place keeps the outline and pins, and so its wires
+    if {[lindex [dict get $cells_before $name] 1] eq [$inst getOrigin] &&
+        [same_footprint [lindex [dict get $cells_before $name] 0] [[$inst getMaster] getName]]} {
+      incr swapped_in_place
+      continue
+    }
   } elseif {[lindex [dict get $cells_before $name] 1] ne [$inst getOrigin]} {
     incr moved_cells
   } else {
@@ -246,6 +376,7 @@ dict for {name cell} $cells_before {
 }
 puts "FIGURE eco_new_cells $new_cells"
 puts "FIGURE eco_resized_cells $resized_cells"
+puts "FIGURE eco_swapped_in_place $swapped_in_place"
 puts "FIGURE eco_moved_cells $moved_cells"
 puts "FIGURE eco_removed_cells $removed_cells"
 set changed [expr {$new_cells + $resized_cells + $moved_cells + $removed_cells}]
