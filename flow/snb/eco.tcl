@@ -406,31 +406,72 @@ foreach net [$block getNets] {
 puts "FIGURE eco_changed_nets [llength $reroute]"
 
 # Nets that stopped an earlier session of this step (below) are routed
-# again as well. One of their pins is reconnected, so that the global
-# router routes them.
+# again as well.
 set again_file [file rootname $output].reroute
+set again_names {}
 if {[file exists $again_file]} {
   set again [open $again_file]
-  foreach name [lsort -unique [split [string trim [read $again]] "\n"]] {
+  set again_names [lsort -unique [split [string trim [read $again]] "\n"]]
+  close $again
+  foreach name $again_names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "eco: net $name of $again_file is not in the design"
     }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
     if {$net ni $reroute} {
       lappend reroute $net
     }
   }
-  close $again
 }
 
+# The incremental global route routes only the nets that the resizer made
+# or reconnected. A net that keeps its pins, whose wire goes because it
+# stopped the router or reaches a cell with a new outline, is made anew
+# with the same name and pins, which the global router then routes. (Its
+# wire destroyed and a pin disconnected and connected again, such a net
+# got no guide, on the r23 database after the SS step of high mode.)
+proc recreate_net {net} {
+  set block [ord::get_db_block]
+  set name  [$net getName]
+  set type  [$net getSigType]
+  set rule  [$net getNonDefaultRule]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+  return $net
+}
+
+set recreated 0
+set routed {}
 foreach net $reroute {
-  if {[$net getWire] ne "NULL"} {
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} {
+    set net [recreate_net $net]
+    incr recreated
+  } elseif {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  lappend routed $net
 }
+set reroute $routed
+puts "FIGURE eco_recreated_nets $recreated"
 puts "FIGURE eco_rerouted_nets [llength $reroute]"
 
 global_route -end_incremental -congestion_report_file $report_dir/congestion_$step.rpt
