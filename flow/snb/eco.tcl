@@ -481,22 +481,48 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_$st
 # trunks) keep theirs: read back from the database, their wide wires can
 # show spacing markers beside cells, which the router repairs only on a net
 # that it may rip up.
-set unguided 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    if {[$net getNonDefaultRule] eq "NULL"} {
-      $net clearGuides
+proc unguided_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0 &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend found $net
     }
-  } elseif {[llength [$net getGuides]] == 0 &&
-            [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unguided
+  }
+  return $found
+}
+
+proc describe_net {net} {
+  return "[$net getName] ([join [net_pins $net] { }])"
+}
+
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+    $net clearGuides
   }
 }
-if {$unguided > 0} {
-  error "eco: $unguided nets without wire have no guide"
+
+# A changed net can still come out of the incremental global route without
+# a guide (one of 82 in the hold step of shift mode on the r25 database).
+# Such nets are made anew and given a second incremental round, and any
+# left without a guide then stop the step.
+set unguided [unguided_nets]
+puts "FIGURE eco_unguided_nets [llength $unguided]"
+if {[llength $unguided] > 0} {
+  global_route -start_incremental
+  set again {}
+  foreach net $unguided {
+    puts "eco: no guide on [describe_net $net], made anew"
+    lappend again [recreate_net $net]
+  }
+  global_route -end_incremental
+  set unguided [unguided_nets]
+  if {[llength $unguided] > 0} {
+    foreach net $unguided {
+      puts "eco: still no guide on [describe_net $net]"
+    }
+    error "eco: [llength $unguided] nets without wire have no guide"
+  }
 }
 
 # ----------------------------------------------------------------------------
