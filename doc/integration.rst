@@ -228,7 +228,8 @@ the mux. The mux removes the old clock and starts the new one on low phases,
 within the 5.63 ns that the specification derives in section 2.1. The
 requirement allows no output phase shorter than the 469 ps high phase of
 ``mem_pll_a``. The narrowest phase measured with the routed delays of the
-release is 468.4 ps at SS (run r24), which the README lists as open.
+release is 468.1 ps at SS (run r25), the low phase of ``mem_pll_a`` in
+steady state, which the README lists as open.
 
 6 Resets
 ========
@@ -285,6 +286,7 @@ Build                  ``mesh_clk`` chains                       ``mem_clk`` cha
 r17, r18 (routed)      0 to 8, 914 or 915 flops                  9 to 15, 870 or 871 flops
 r19 (placed)           0 to 8, 971 flops                         9 to 15, 879 or 880 flops
 r23, r24 (routed)      0 to 8, 971 flops                         9 to 15, 879 or 880 flops
+r25 (routed)           0 to 7, 971 flops; 8, 972 flops           9 to 15, 888 or 889 flops
 =====================  ========================================  ========================================
 
 Placement writes each build's chain list (chain, domain, length and last
@@ -323,17 +325,17 @@ share of the SoC's static drop budget, counted from its M9 pins under the
 pads to the cells. The drop of the SoC's grid and package up to the pads
 adds to it, so the SoC must keep its own part within its total budget less
 3%. The block's measured drop is given below. It comes from sign-off's ir
-check on the released database (run r24) with the bump feed above, at TT,
-where the block draws 187.9 mW on the workload in high mode. Each SRAM is
+check on the released database (run r25) with the bump feed above, at TT,
+where the block draws 188.5 mW on the workload in high mode. Each SRAM is
 taken as its Liberty view's power plus 3 mW, about 8.6 mW, so these
 figures are estimates and on the high side. The worst drop lies at the
 request-FIFO macros at the inner corner.
 
 =====  =====  =================
-Rail   Limit  Measured (r24)
+Rail   Limit  Measured (r25)
 =====  =====  =================
 VDD    3%     2.57% (18 mV)
-VSS    3%     2.43% (17 mV)
+VSS    3%     2.42% (17 mV)
 =====  =====  =================
 
 9 Hand-off views
@@ -341,9 +343,8 @@ VSS    3%     2.43% (17 mV)
 
 ``make views`` builds the hand-off views from the final routed database into
 ``build/snb/views/``. Their content, how each was read back and the pin order
-table are described in doc/views.rst. The block is not signed off yet, so
-the views come from the best routed database and carry the open items that
-the README lists. The use of each view at the SoC is given below.
+table are described in doc/views.rst. The views come from the signed-off
+database of the release and carry the open items that the README lists. The use of each view at the SoC is given below.
 
 ==============================  ====================================================================
 View                            Use at the SoC

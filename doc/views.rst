@@ -365,13 +365,13 @@ named here.
   handshake outputs in high and low mode).
 - The slack comparison of section 6.3 uses the model's own input transition
   and load, so it shows the model exact at those values only.
-- ``make views`` was last run on the released database of run r24 (before
-  that, on r23 and r19). From an empty output folder it took 587 s with
-  ``-j2 VIEWS_THREADS=1``, and every read-back passed: 1,856 pins, 387,408
-  instances in the GDS (293,263 of them fill) and the netlists, and 3,472
-  port slacks (3,476 in shift) within 0.01 ps of the routed design in each
-  of the six models. The tables of sections 7.2 and 7.3 still give the
-  figures of r19.
+- ``make views`` was last run on the released database of run r25 (before
+  that, on r24, r23 and r19). From an empty output folder it took about
+  475 s with ``-j2 VIEWS_THREADS=1`` beside the sign-off run, and every
+  read-back passed: 1,856 pins, 384,491 instances in the GDS (288,719 of
+  them fill) and the netlists, and 3,472 port slacks (3,476 in shift)
+  within 0.00 ps of the routed design in each of the six models. The
+  tables of sections 7.2 and 7.3 still give the figures of r19.
 - The model session and the read-back read the same integration SDC, so
   the slack comparison cannot show a wrong latency in it.
 - The check of section 7.3 goes by command name. A lost call of a command

@@ -11,8 +11,10 @@ at global-route parasitics, and the DRC column of r14 counts router markers afte
 r17 and r18 give the sign-off command's own slack (SS for setup, the worst corner and
 mode for hold) on the extracted routed design, and router markers in the DRC
 column. The r20 sign-off row rests on the lines that its run printed before a
-stop of the machine cut it off, and r21a gives setup before repair. r23
-and r24 give the sign-off command's slack as r17 and r18 do.
+stop of the machine cut it off, and r21a gives setup before repair. r23,
+r24 and r25 give the sign-off command's slack as r17 and r18 do. r26 gives
+the ECO stage's own figures on the r23 database (its hold column is high
+mode at FF after its step; shift at FF ended at +5.6 ps).
 
 ========  =================  ============  ===========  =========  ======  ========  ======  ===============  ===================================
 Run       RTL commit         Stage         WNS (ps)     TNS (ns)   Hold    Overflow  DRC     Cells / insts    Record
@@ -45,6 +47,8 @@ r21       57b1682, 7d4de11   global route  +29.84 (GR)  0.00 (GR)  +15.00  0    
 r22       ae8623d            release       +29.84 (GR)  0.00 (GR)  +15.00  0         n/a     83,432 placed    r22_release.rst
 r23       33f3f1e            release       +22.5        0.00       -3.7    0         0       88,652 placed    r23_release.rst
 r24       919f1d3 (r23 db)   ECO, release  +23.3        0.00       +1.1    0         0       88,658 placed    r24_release_eco.rst
+r25       6016b22, 9884d71   release       +12.9        0.00       +4.9    0         0       90,285 placed    r25_release.rst
+r26       33c068a, c6900b6   ECO trial     +23.3 est    0.00       +3.9    n/a       0       r23 db + 13      r26_tap_trim_trial.rst
 ========  =================  ============  ===========  =========  ======  ========  ======  ===============  ===================================
 
 Stage times are given below in seconds of wall clock. r19 and r20 ran
@@ -52,19 +56,20 @@ beside other sessions on the machine before, r20 at a lower priority, so
 their times are upper bounds. r23 ran alone from an empty build on the
 replaced machine, with the views and the layout picture beside its
 sign-off run, and r24 redid the ECO stage and everything after it in the
-same build.
+same build. r25 ran from an empty build on this machine; its ECO stage
+failed once (972 s) and was redone by a second make in the same build.
 
-==============================  ==================  ==================  ==================  ==================
-Stage                           r19                 r20                 r23                 r24
-==============================  ==================  ==================  ==================  ==================
-Synthesis                       about 360           1,760 (beside r19)  154 (4 threads)     kept
-Floorplan                       about 120           590                 68                  kept
-Placement                       about 1,200 (8)     4,150 (6)           764 (6)             kept
-Clock trees, four sessions      1,326 (6)           1,773 (6)           856 (6)             kept
-Global route and repair         5,188 (8)           not finished (4)    1,871 (6)           kept
-Detailed route (12 threads)     12,367              5,501               2,961               kept
-Finish and GDS                  about 300           not recorded        231                 kept
-ECO stage                       not run             not run             empty               955
-Whole sign-off run              4,310 (-j 8)        cut off (-j 3)      2,247 (-j 10)       2,247 (-j 10)
-Own checks                      not recorded        not run             808                 782
-==============================  ==================  ==================  ==================  ==================
+==============================  ==================  ==================  ==================  ==================  ==================
+Stage                           r19                 r20                 r23                 r24                 r25
+==============================  ==================  ==================  ==================  ==================  ==================
+Synthesis                       about 360           1,760 (beside r19)  154 (4 threads)     kept                128 (4 threads)
+Floorplan                       about 120           590                 68                  kept                51
+Placement                       about 1,200 (8)     4,150 (6)           764 (6)             kept                666 (6)
+Clock trees, four sessions      1,326 (6)           1,773 (6)           856 (6)             kept                634 (6)
+Global route and repair         5,188 (8)           not finished (4)    1,871 (6)           kept                1,705 (6)
+Detailed route (12 threads)     12,367              5,501               2,961               kept                2,234
+Finish and GDS                  about 300           not recorded        231                 kept                90 and 10
+ECO stage                       not run             not run             empty               955                 972 failed, 2,141
+Whole sign-off run              4,310 (-j 8)        cut off (-j 3)      2,247 (-j 10)       2,247 (-j 10)       1,570 (-j 10)
+Own checks                      not recorded        not run             808                 782                 522
+==============================  ==================  ==================  ==================  ==================  ==================

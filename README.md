@@ -13,7 +13,7 @@ and the hand-off views in [doc/views.rst](doc/views.rst).
 ![snb after routing](doc/images/snb_route.png)
 
 The picture shows the released L of 263.52 by 131.76 um after the detailed
-route of run r23 and the ECO of run r24 (commit 919f1d3, fill left out).
+route and the ECO stage of run r25 (commit 9884d71, fill left out).
 The read buffers form a row in the west body, the read-header and
 request-FIFO macros sit at the inner corner and the write buffers run along
 the east arm. The CHI pins are on
@@ -21,134 +21,140 @@ the north edge and the AXI pins on the notch.
 
 ## 1 Status
 
-Release 1.0 is commit 919f1d3. Its sign-off run gave **SIGNOFF PASS** (28
+Release 1.1 is commit 9884d71. Its sign-off run gave **SIGNOFF PASS** (28
 checks passed, six not applicable), so snb is signed off by the sign-off
 command. It does not meet every requirement. The project's own checks find
-the `mesh_clk` skew over 80 ps with the SRAM clock pins included and the
-clock mux's narrowest pulse just under a 1,066 MHz half period, so `make
-signoff` ends with two own checks failed, and two testbench runs that are
-kept out of the run list fail on the design. These four items stand in
-`signoff/pending` and in section 7, beside a fifth row on the locked power
-model, which counts each register file at about 8.6 mW where the
-requirement takes 3 mW.
+the clock mux's narrowest pulse 0.9 ps under a 1,066 MHz half period, so
+`make signoff` ends with one own check failed, and one testbench run that
+is kept out of the run list fails on the design (a poisoned word with a
+two-bit upset). These two items stand in `signoff/pending` and in section
+7, beside a third row on the locked power model, which counts each
+register file at about 8.6 mW where the requirement takes 3 mW. The skew
+with the SRAM clock pins, open in release 1.0, meets 80 ps in every mode
+and corner (77.0 ps at SS), and UE_COUNT now counts W beats as interface
+section 6 says.
 
-The figures of the release come from two runs in one build folder on this
-machine. Run r23 ran `make signoff` from a clean clone of commit 33f3f1e
-with an empty build folder: synthesis to GDS took 1 hour 56 minutes, and
-with the sign-off run and the own checks 2 hours 47 minutes
-(runs/r23_release.rst). That sign-off run missed hold in shift mode at FF
-by 3.7 ps on two input ports and a buffer at the `axi_rready` port. Commit
-919f1d3 fixes both in the ECO stage and changes no input of an earlier
-stage, so its `make signoff` in the same build (run r24,
-runs/r24_release_eco.rst) redid only the ECO stage, the GDS, the sign-off
-run and the own checks, in 66 minutes. A clean checkout of 919f1d3 runs the
-stages of both, about 3 hours on this machine. On the machine before,
-runs r21 and r22 repeated each other exactly at the same thread counts.
-On this one, r23 repeated them up to the global route's hold repair, which
-inserted one buffer fewer than r22's.
+The figures of the release come from run r25 (runs/r25_release.rst), on
+this machine. It ran `make signoff` from a clean clone of commit 6016b22
+with an empty build folder: synthesis to the finished database took 1 hour
+32 minutes. Before its ECO stage began, the clone moved to commit c6900b6,
+and after that stage stopped on a net without a guide, to commit 9884d71.
+Both commits change only `flow/snb/eco.tcl`, and `make signoff` in the same
+build then redid the ECO stage, the GDS, the sign-off run and the own
+checks in 1 hour 11 minutes. A clean checkout of 9884d71 runs the stages
+of both, about 2 hours 43 minutes on this machine. Release 1.0 (commit
+919f1d3, runs r23 and r24) stays in the records.
 
 `signoff run signoff/snb.toml --release` on the same database passed
 (`SIGNOFF PASS snb: 29 passed`, the record check comparing every recorded
-figure with `runs/signoff.csv`), in 3,138 s at `-j 6`. Commits after
-919f1d3 change only documents, run records, the pending list (its text and
-the `sram_power` row) and `runs/signoff.csv`.
+figure with `runs/signoff.csv`), in 1,585 s at `-j 10`. Commits after
+9884d71 change only documents, run records, the layout picture, the
+pending list and `runs/signoff.csv`, which r25's `--record` wrote.
 
 ## 2 Targets and results
 
 The targets and the results of the release are listed below. Every figure
-comes from run r24 (commit 919f1d3, on the routed database of r23) unless
-the run column names another.
+comes from run r25 (commit 9884d71, on the stages of commit 6016b22, which
+differ from it only in the ECO script) unless the run column names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off run, all checks | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r24 |
-| Testbench, 12 runs | all pass | 12 of 12 pass (18 items) | r24 |
-| Read throughput (workload, B 40, R 60) | <= 2.0 cycles per line | 2.000 | r24, bench `workload` |
-| Write throughput (workload) | <= 2.0 cycles per line | 1.999 | r24, bench `workload` |
-| Write throughput at a 63-cycle tracker hold | <= 2.0 cycles per line | 2.000 at a hold of 63.67 cycles (AXI B latency 40), met with no margin | r24, bench `write_hold63` |
-| Write throughput at AXI B latency 63 | none, characterization | 2.610 | r24, bench `write_hold63` |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | r24 |
-| Coverage, lines / branches | 90% / 90% | 99.82% / 99.79% | r24 |
+| Sign-off run, all checks | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r25 |
+| Testbench, 12 runs | all pass | 12 of 12 pass (18 items) | r25 |
+| Read throughput (workload, B 40, R 60) | <= 2.0 cycles per line | 2.000 | r25, bench `workload` |
+| Write throughput (workload) | <= 2.0 cycles per line | 1.999 | r25, bench `workload` |
+| Write throughput at a 63-cycle tracker hold | <= 2.0 cycles per line | 2.000 at a hold of 63.67 cycles (AXI B latency 40), met with no margin | r25, bench `write_hold63` |
+| Write throughput at AXI B latency 63 | none, characterization | 2.610 | r25, bench `write_hold63` |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | r25 |
+| Coverage, lines / branches | 90% / 90% | 99.82% / 99.79% | r25 |
 | One-cycle match and allocate | 1 `mesh_clk` cycle | assertion holds in every run | RTL assertion |
 | Completion to first data flit | <= 5 `mesh_clk` cycles | 4 cycles, assertion holds | RTL assertion |
-| Gate-level runs, synthesized and routed netlists | all pass | 24 of 24 | r24 |
-| Routed netlist against the RTL (sign-off rtl, equiv) | pass | pass | r24 |
-| Die outline | 263.52 by 131.76 um (34,722 um2) | 263.52 by 131.76 um, 34,721 um2 | r23 |
-| Starting utilization | 52% | 52.3% of the L; 60.5% after routing and fill | r23, r24 |
-| Placed instances | about 48,000 planned | 83,432 at placement, 88,658 cells after repair | r23, r24 |
-| Setup at SS, all modes | met | +23.3 ps in high and low; +553.7 ps in shift | r24 |
-| Hold at SS, TT and FF, all modes | met | +1.1 ps in high and low at FF; +3.2 ps in shift at FF | r24 |
-| Recovery and removal | met | recovery +573 ps at SS; removal +20.2 ps in shift at FF | r24 |
-| Slew, capacitance, fanout, port buffers | <= 320 ps at every corner; a buffer at every port | slew at most 280.1 ps, capacitance at most 19.4 of 23.04 fF; every port buffered | r24 |
-| Clock insertion, `mesh_clk` / `mem_clk` | <= 350 / 400 ps | 281.4 / 287.4 ps at SS | r24 |
-| Skew per domain, SRAM pins included | <= 80 ps | **88.4 ps on `mesh_clk`, open**; 71.9 ps on `mem_clk` (at SS) | r24 |
-| Mux narrowest pulse / switch time | >= 469 ps / <= 7.5 ns | **468.4 ps at SS, 469.0 ps at FF (under the bar), open** / 4.88 ns | r24 |
-| No unknown control output after reset | none | none (18 passed) | r24, `tests/xprop` |
-| Scan shift through 16 chains | all pass | 16 chains, longest 971 flops | r24 |
-| SLVT share | <= 25% | 1.24% | r24 |
-| Global route overflow | 0 | 0 | r23 |
-| Detailed route markers | 0 | 0 after 7 passes (2,961 s); ECO route 0 after 4 passes (609 s) | r23, r24 |
-| DRC | no class beyond a stock block's | pass | r24 |
-| LVS, routing shorts and opens | clean | pass | r24 |
-| Static IR drop per rail | <= 3% | 2.57% on VDD, 2.43% on VSS at TT | r24 |
-| Power, workload in high mode at TT | none | 187.9 mW (section 5) | r24 |
-| `make signoff` from a clean checkout | well inside one session | 2 hours 47 minutes for r23, 66 minutes more for the ECO stage and its sign-off | r23, r24 |
-| CI from an empty build | 20 minutes | 18 minutes | commit 33f3f1e |
+| Gate-level runs, synthesized and routed netlists | all pass | 24 of 24 | r25 |
+| Routed netlist against the RTL (sign-off rtl, equiv) | pass | pass | r25 |
+| Die outline | 263.52 by 131.76 um (34,722 um2) | 263.52 by 131.76 um, 34,721 um2 | r25 |
+| Starting utilization | 52% | 52.3% of the L; 61.0% after routing and fill | r25 |
+| Placed instances | about 48,000 planned | 90,285 cells after repair (81,239 synthesized) | r25 |
+| Setup at SS, all modes | met | +12.9 ps in high and low; +553.4 ps in shift | r25 |
+| Hold at SS, TT and FF, all modes | met | +6.3 ps in high and low at FF; +4.9 ps in shift at FF | r25 |
+| Recovery and removal | met | recovery +587 ps at SS; removal +24.8 ps in shift at FF | r25 |
+| Slew, capacitance, fanout, port buffers | <= 320 ps at every corner; a buffer at every port | slew at most 287.1 ps, capacitance at most 21.1 of 23.04 fF; every port buffered | r25 |
+| Clock insertion, `mesh_clk` / `mem_clk` | <= 350 / 400 ps | 290.1 / 291.7 ps at SS | r25 |
+| Skew per domain, SRAM pins included | <= 80 ps | 77.0 ps on `mesh_clk`, 70.6 ps on `mem_clk` (at SS) | r25 |
+| Mux narrowest pulse / switch time | >= 469 ps / <= 7.5 ns | **468.1 ps at SS, 468.8 ps at FF, open** / 4.99 ns | r25 |
+| No unknown control output after reset | none | none (18 passed) | r25, `tests/xprop` |
+| Scan shift through 16 chains | all pass | 16 chains, longest 972 flops | r25 |
+| SLVT share | <= 25% | 1.14% | r25 |
+| Global route overflow | 0 | 0 | r25 |
+| Detailed route markers | 0 | 0 (2,234 s); ECO routes 0 | r25 |
+| DRC | no class beyond a stock block's | pass | r25 |
+| LVS, routing shorts and opens | clean | pass | r25 |
+| Static IR drop per rail | <= 3% | 2.57% on VDD, 2.42% on VSS at TT | r25 |
+| Power, workload in high mode at TT | none | 188.5 mW (section 5) | r25 |
+| `make signoff` from a clean checkout | well inside one session | about 2 hours 43 minutes (1 h 32 min to the finished database, 1 h 11 min for the ECO stage, sign-off run and own checks) | r25 |
+| CI from an empty build | 20 minutes | 15 minutes (871 s) on the last landed commit before release 1.1; 18 minutes on 33f3f1e | commit 1ff5f90 |
 
 ## 3 Clock trees
 
 Clock insertion and skew of the released database in each mode, SRAM clock
 pins included, are given below (`make clock_report`, own check
-`clock_tree`, run r24). The limits are 350 ps of insertion on `mesh_clk`,
+`clock_tree`, run r25). The limits are 350 ps of insertion on `mesh_clk`,
 400 ps on `mem_clk` and 80 ps of skew in each domain. In shift both domains
 run on `scan_clk`, which has no insertion limit.
 
 | Mode | Corner | `mesh_clk` insertion / skew (ps) | `mem_clk` insertion / skew (ps) | SRAM lead, mesh / mem (ps) |
 |---|---|---|---|---|
-| high | SS | 281.4 / **88.4** | 287.4 / 71.9 | 46.4 / 43.4 |
-| high | FF | 196.3 / 63.4 | 194.9 / 61.1 | 32.7 / 30.2 |
-| low | SS | 281.4 / **88.4** | 283.1 / 71.9 | 46.4 / 43.4 |
-| low | FF | 196.3 / 63.4 | 193.2 / 61.2 | 32.7 / 30.2 |
-| shift | SS | 345.3 / **88.4** | 301.5 / 71.9 | 46.4 / 43.4 |
-| shift | FF | 246.0 / 63.3 | 215.3 / 61.1 | 32.7 / 30.2 |
+| high | SS | 290.1 / 77.0 | 291.7 / 70.6 | 41.9 / 31.5 |
+| high | FF | 205.2 / 64.6 | 203.6 / 68.9 | 30.6 / 26.8 |
+| low | SS | 290.1 / 77.0 | 286.9 / 70.6 | 41.9 / 31.5 |
+| low | FF | 205.2 / 64.6 | 201.8 / 68.9 | 30.6 / 26.8 |
+| shift | SS | 389.6 / 77.0 | 336.7 / 70.6 | 41.9 / 31.5 |
+| shift | FF | 276.1 / 64.6 | 240.6 / 68.9 | 30.6 / 26.8 |
 
-Sign-off's clocks check, which judges the registers on port paths and
-leaves the SRAM pins out, passes in every mode and corner.
+The SRAM clock taps are sized on global-route wires (estimate 74.9 ps on
+`mesh_clk` in r25), and the SS step of high mode in the ECO stage trims
+on the extracted wires any tap whose pin lies more than 78 ps before the
+latest register (runs/r26_tap_trim_trial.rst). In r25 no pin did, so the
+trim changed nothing; on the r23 database it took the `mesh_clk` skew from
+88.4 to 79.5 ps. Sign-off's clocks check, which judges the registers on
+port paths and leaves the SRAM pins out, passes in every mode and corner.
 
 ## 4 Clock mux
 
 The clock mux netlist simulation (`tests/clk_mux/run.sh`, own check
 `clk_mux`) cuts the mux from the released database with its SPEF and
 switches set points both ways at 25 phase offsets and 8 select points in
-each direction, with resets at swept phases. Its results on r24 are listed
-below; the bar is 469 ps and 7.5 ns. The FF figure rounds to 469.0 ps but
-lies under the bar.
+each direction, with resets at swept phases. Its results on r25 are listed
+below; the bar is 469 ps and 7.5 ns.
 
-| Corner | Narrowest pulse (ps) | Duty-cycle distortion, `mem_pll_a` / `mem_pll_b` (ps) | Longest switch (ns) | Switches, errors |
-|---|---|---|---|---|
-| SS | **468.4** | 1.1 / 3.4 | 4.88 | 400, 0 |
-| FF | **469.0** | 0.0 / 1.0 | 4.81 | 400, 0 |
+| Corner | Narrowest pulse (ps) | `mem_pll_a` high / low (ps) | Duty-cycle distortion, `mem_pll_a` / `mem_pll_b` (ps) | Longest switch (ns) | Switches, errors |
+|---|---|---|---|---|---|
+| SS | **468.1** | 469.9 / 468.1 | 1.8 / 3.8 | 4.99 | 400, 0 |
+| FF | **468.8** | 469.2 / 468.8 | 0.5 / 1.3 | 4.81 | 400, 0 |
+
+The narrowest pulse is the low phase of `mem_pll_a` in steady state; no
+switch makes a narrower one.
 
 ## 5 Power
 
 Sign-off's power check runs the sustained workload (`+test=workload`) on
 the routed netlist with extracted parasitics, in high mode at TT, with
-`mesh_clk` at 1 ns and `mem_pll_a` at 0.938 ns, over 4,290.7 ns, and counts
-no glitches. The block draws 187.9 mW (r24), split as listed below.
+`mesh_clk` at 1 ns and `mem_pll_a` at 0.938 ns, over 4,290.7 ns, with
+100% of 316,109 pins annotated. The block draws 188.5 mW (r25), split as
+listed below.
 
 | Part | Power (mW) |
 |---|---|
-| Register files, their Liberty views (16 macros, 5.5 to 5.7 mW each) | 90.7 |
+| Register files, their Liberty views (16 macros) | 90.7 |
 | Register files, the power model of 3 mW per macro | 48.0 |
-| Registers | 21.2 |
-| Clock network | 14.6 |
-| Combinational cells | 13.5 |
-| Total (internal 121.3, switching 16.4, leakage 2.2, model 48.0) | 187.9 |
+| Registers | 21.3 |
+| Clock network | 14.7 |
+| Combinational cells | 13.8 |
+| Total (internal 121.4, switching 16.8, leakage 2.2, model 48.0) | 188.5 |
 
 The register-file figures are estimates. The locked configuration adds the
 3 mW power model of each macro to what its Liberty view gives, so each
 register file counts about 8.6 mW. Without the Liberty share the block
-would draw about 97 mW. The static drop of section 2 is taken at this
+would draw about 98 mW. The static drop of section 2 is taken at this
 power, so it is pessimistic by the same share.
 
 ## 6 RTL freeze
@@ -162,44 +168,36 @@ named in its commit message. Changes since the freeze:
 | 7dd505e | The five AXI handshake outputs pass an AND gate with the synchronized memory reset | sign-off gatesim, run r16: every gate-level run of the synthesized netlist failed at power-up with `axi_arvalid` high at the second memory edge of the first memory reset |
 | 1030cf1 | The request scheduler's 1-bit fast-queue array `fq_two` is declared packed; no function changes | sign-off rtl on the floorplan of the register-true netlist: `fail registers: 5 of 15212 registers' next states differ from the RTL: u_mesh_ctrl.u_req_sched.fq_two[0]` and three more and `s1_two`. An unpacked 1-bit array flattens with element 0 at the top bit, so flop `fq_two[0]` holds element 3 and the comparison paired the wrong elements |
 | bf95452 | The clock mux's merge gate goes from NAND2x1 to NAND2x2 (cell choice only) | OpenSTA on the r18 routed wires with the new BUFx2 SLVT port buffer on `mem_pll_a`: fall minus rise at the mux output -0.38 ps at SS (-0.29 ps at FF) with NAND2x1, against -0.06 ps (-0.31 ps) with NAND2x2. On the r19 routed wires NAND2x2 reads +0.46 / -0.10 ps against +0.23 / -0.03 ps for NAND2x1, so the change does not hold up there; the worst case over both sets of wires and the estimates is 0.46 ps against 0.38 ps, and NAND2x1 is the better choice for the next change |
+| 33c068a | UE_COUNT adds each W beat that holds an uncorrectable word: the write tracker counts 0 to 2 such beats, the write response FIFO carries the count (9 bits an entry) and the Comp adds it | testbench, run `errors` with the two-beat case of interface section 6: `ERROR: TXDAT flit 0 for #254 error registers after two-bit upsets in both beats` (UE_COUNT 1 against 2, 41 errors in the run) |
 
 ## 7 Open items
 
-The first four items and the register-file power stand in
+The first two items and the register-file power stand in
 `signoff/pending` with their figures. The others are weaknesses that no
 check fails on.
 
-- Skew with the SRAM clock pins included misses 80 ps on `mesh_clk`:
-  88.4 ps at SS in r24 (63.4 ps at FF), where `mem_clk` meets
-  it with 71.9 ps. The skew is the SRAM pins' lead plus the late tail of
-  the registers (r24 `mesh_clk` at SS: earliest 193.1 ps, mean 257.3 ps,
-  latest 281.4 ps, lead 46.4 ps). Three attempts are recorded: tap
-  buffers of their own for the SRAM clock pins (runs/r15_cts_taps.rst), a
-  lead band for those taps at the clock-tree stage (r18, r19), and taps
-  sized on global-route wires after setup repair (runs/r19_tap_sizing.rst,
-  from r20 on), which took the global-route estimate to 78.6 ps. The
-  routed trees spread about 10 ps more than that estimate. Sign-off's
-  clocks check, which leaves the SRAM pins out, passes.
-- The clock mux's narrowest output pulse is 468.4 ps at SS and 469.0 ps at
-  FF with the routed delays of r24, against 469 ps, with no glitch in 400
-  switches at swept phases. The bar is the half period of `mem_pll_a`
-  itself, so any difference between the rise and fall delays of the path
-  misses it. Three attempts are recorded: AND and OR gates (5 to 16 ps),
-  NAND gating (r17, r18), and drive strengths chosen from each PLL pin to
-  the output with a port buffer (commit bf95452), which leave 0.2 to 1.1 ps
-  of distortion that moves with the wires by as much.
+- The clock mux's narrowest output pulse is 468.1 ps at SS and 468.8 ps at
+  FF with the routed delays of r25, against 469 ps, with no glitch in 400
+  switches at swept phases. It is the low phase of `mem_pll_a` in steady
+  state. The bar is the half period of `mem_pll_a` itself, so any
+  difference between the rise and fall delays of the path misses it.
+  Three attempts are recorded: AND and OR gates (5 to 16 ps), NAND gating
+  (r17, r18), and drive strengths chosen from each PLL pin to the output
+  with a port buffer (commit bf95452), which leave 0.5 to 1.8 ps of
+  distortion that moves with the wires by as much.
 - A poisoned word that takes a two-bit injected upset loses its poison: the
   syndrome 0x7F becomes 0x62, the column of data bit 31, and is corrected
   as a single-bit error, so W carries `axi_wuser` 0 with Comp OK and TXDAT
   carries Poison 0. This breaks interface sections 4.4, 4.5 and 5.2. The
   test (`+test=errors +double_upset`) fails on the design and is kept out
   of the run list, so that bench, coverage and mutants go on judging the
-  other runs.
-- UE_COUNT counts a write with uncorrectable words in both W beats once,
-  at its Comp, where interface section 6 counts each W beat that holds one.
-  The test (`+test=errors +ue_both_beats`) fails on the design with 1
-  against 2 and is kept out of the run list. Writes with uncorrectable
-  words in one beat count as specified.
+  other runs. A row of the buffers holds four 80-bit words in five 64-bit
+  macros with no bit to spare, so a poison bit of its own would need wider
+  macros.
+- The `mesh_clk` skew meets 80 ps with 3.0 ps to spare at SS (77.0 ps in
+  r25). The ECO trim holds a 2 ps guard, and the routes of later ECO steps
+  took 0.9 ps of it on the r23 database (r26), so a larger ECO may need a
+  wider guard.
 - The write rate at a 63-cycle tracker hold is met with no margin. Under
   full load every tracker is busy, so the hold reads 32 times the cycles
   per line: 2.000 at B latency 40 (hold 63.67), 2.002 at 41 when its
@@ -214,13 +212,18 @@ check fails on.
   draw's survivor is the read-buffer read enable of the read return stuck
   at 1, a read whose data nothing takes; the command's set-aside analysis
   did not decide it.
-- Hold margins are thin. High and low modes hold with +1.1 ps at FF on
-  scan inputs, which the ECO step of shift mode does not repair, and the
-  shift step repairs to a 4 ps margin on the wires of its own extraction.
-- The ECO step routed 14 clock nets again besides its own 12 nets (both
-  roots, the first two levels of each tree, seven SRAM taps). Their
-  effect is inside the r24 figures, but a larger ECO may move the trees
-  more.
+- Hold margins are thin. The worst hold is +4.9 ps in shift at FF and
+  +6.3 ps in high and low at FF, both at input ports. The sign-off
+  command's notes (`signoff help closing`) report hold inside an ASAP7
+  block 4 to 6 ps worse in flat timing at its top than alone.
+- The ECO steps route clock nets again besides their own (14 in the SS
+  step of high mode and 8 in the hold step of shift mode on r25: the
+  roots, the first levels of each tree and some SRAM taps). Their effect
+  is inside the r25 figures.
+- The incremental global route gives no guide to a net that keeps its pins
+  (runs/r26_tap_trim_trial.rst), and to an occasional changed one (r25).
+  The ECO stage makes such nets anew, which routed every case seen, but
+  the cause inside the router is not known.
 - The register-file power counts each macro twice over: its Liberty view
   gives about 5.6 mW on the workload, and the locked configuration adds
   the 3 mW of the power model to it (section 5), where the requirement
@@ -238,8 +241,8 @@ and reads each back with the tool that will use it; none is committed.
 `VIEWS_FROM` names another finished database folder and `VIEWS_DIR` another
 output folder. Each OpenROAD session takes `VIEWS_THREADS` threads (2 by
 default), so `make -j2 VIEWS_THREADS=1 views` runs two sessions at a time on
-two threads. From an empty output folder this took 587 s for the released
-database (r24). The views are described in doc/views.rst.
+two threads. From an empty output folder this took about 475 s for the
+released database (r25). The views are described in doc/views.rst.
 
 The integration SDC of each mode and corner is written in an OpenROAD
 session of its own, with only that corner's Liberty and `snb.spef` loaded,
@@ -252,15 +255,15 @@ command is counted by name. When `write_sdc` writes no command of a name
 that was called, the session stops with the file and line of the first call,
 so a constraint cannot be dropped from the integration SDC unseen.
 
-On the released database of r24 every read-back passed, as listed below.
+On the released database of r25 every read-back passed, as listed below.
 
-| View | Read back by | Result on r24 |
+| View | Read back by | Result on r25 |
 |---|---|---|
-| `snb.gds`, with fill | KLayout | 387,408 instances (293,263 of them fill), 16 register files without layout (the kit has no GDS for them) |
+| `snb.gds`, with fill | KLayout | 384,491 instances (288,719 of them fill), 16 register files without layout (the kit has no GDS for them) |
 | `snb.lef`, the L with pins and obstructions per layer | OpenROAD, with the netlists | 1,856 pins, ports match the netlist |
 | `snb.v`, `snb_pg.v` | OpenROAD (read_lef, read_verilog, link) | instance counts match the database |
 | `snb.spef` (one extraction rule set serves SS, TT and FF) | OpenROAD, in every model session | every driver with a load annotated |
-| `snb_MODE_CORNER.lib` and `_min.lib`, high, low and shift at SS and FF | OpenSTA timing a wrapper that instantiates snb (`tests/cases/snb_wrapper.v`) | 3,472 port slacks (3,476 in shift) within 0.01 ps of the routed design |
+| `snb_MODE_CORNER.lib` and `_min.lib`, high, low and shift at SS and FF | OpenSTA timing a wrapper that instantiates snb (`tests/cases/snb_wrapper.v`) | 3,472 port slacks (3,476 in shift) within 0.01 ps of the routed design (0.00 ps on r25) |
 | `snb_MODE_CORNER.sdc` | The writing session, then OpenSTA with the Liberty | every constraint command of the mode SDC written back (12 names in high and low, 10 in shift); read with no warning |
 | `snb.pins`, the pin order along the six edges | OpenROAD, against the LEF | every pin found on its edge |
 
@@ -289,7 +292,8 @@ build and with an empty HOME, `.ci/run` passed all seven steps in 18
 minutes (1,047 s) beside the placement and clock trees of release run r23:
 synthesis and global placement took 947 s of it, the function checks 163 s
 and the early sign-off run 100 s. On commit ae8623d, beside a global
-route on the machine before, the same steps took 40 minutes.
+route on the machine before, the same steps took 40 minutes. The CI
+service passed it on commit 1ff5f90 in 871 s.
 
 The targets are listed below. `make` alone runs `make place`.
 
@@ -308,7 +312,7 @@ The targets are listed below. `make` alone runs `make place`.
 | `make model` | Both Murphi models (Rumur, installed with apt-get when it is missing, which needs root), logs in `build/murphi`; not part of CI |
 | `make unit`, `make clk-mux` | SEC-DED unit test (`build/unit/secded.log`) and clock mux simulation of `rtl/snb_clk_mux.sv` synthesized to cells, without delays (`build/clk_mux/sim.log`) |
 | `make cts`, `make grt`, `make route`, `make finish` | Clock trees and repair in each mode, global route with repair, detailed route, then fill and the database, DEF, netlists and SPEF of the routed design in `build/snb/finish` |
-| `make final` (or `make eco`), `make gds` | Timing ECO steps on the routed database (`ECO_STEPS`, in the sequence `high:SS low:SS high:FF shift:FF`: slew in every step, setup with SS loaded, hold with FF alone; empty by default, see the open items), whose last step gives `build/snb/final`, then its GDS |
+| `make final` (or `make eco`), `make gds` | Timing ECO steps on the routed database (`ECO_STEPS`, by default `high:SS high:FF shift:FF`: slew in every step, setup and the SRAM clock tap trim with SS loaded in a functional mode, hold with FF alone), whose last step gives `build/snb/final`, then its GDS |
 | `make views` | Hand-off views from `build/snb/final` into `build/snb/views`, each read back (doc/views.rst) |
 | `make clock_report` | Insertion and skew per domain from the final database, every mode at SS and FF |
 | `make signoff` | Builds snb from synthesis to GDS, runs `signoff run signoff/snb.toml --record` into `build/signoff_full`, which writes the run's figures to `runs/signoff.csv`, then the own checks; fails if either fails |
@@ -349,11 +353,12 @@ rebuilds the views of a newer final database and nothing else. A
 `VIEWS_FROM` folder other than `build/snb/final` is always taken as it
 stands, and `make own` never starts the flow.
 
-These steps were followed as written in a clean clone of 919f1d3 with the
-final folder and chain report of r24 copied in: `make -j2
+These steps were followed as written in a clean clone of 9884d71 with the
+final folder and chain report of r25 copied in: `make -j2
 VIEWS_THREADS=1 -o build/snb/final/snb.odb -o build/snb/final/snb.gds
-views` built and read back every view in 429 s, and `make own THREADS=4`
-gave the six results of r24 in 595 s. In another clean clone, `make unit`,
+views` built and read back every view in 390 s, and `make own THREADS=4`
+gave the six results of r25 in 658 s, beside the release run of section 1.
+For release 1.0 (919f1d3), in another clean clone, `make unit`,
 `make clk-mux`, `make bench` (`SIGNOFF PARTIAL`, 4 passed, lock not
 applicable there), `make model`, `make synth`, `make floorplan` and `make
 drop` ran as the table above says.
@@ -367,10 +372,9 @@ placed database the pin shorts that sign-off's routing and lvs checks find
 only after routing. `make own` runs the six checks, five on the final
 database and the four-state simulation on the RTL, each ending in a line
 `own: NAME PASS` or `FAIL` with its figure, and then `own: N passed, N
-failed`, and fails if any check fails. On the released database (r24) it
-gives 4 passed and 2 failed, `clock_tree` (88.4 ps of skew) and `clk_mux`
-(468.4 ps), both in the open items, and `make clock_report` fails on the
-same skew. It took 782 s at 8 threads.
+failed`, and fails if any check fails. On the released database (r25) it
+gives 5 passed and 1 failed, `clk_mux` (468.1 ps), which is in the open
+items. It took 522 s at 8 threads.
 `make signoff` runs the same checks after the sign-off command, and
 `make ci` runs the unit test, the clock mux simulation and the floorplan and
 scan check.
@@ -389,6 +393,8 @@ scan check.
 | Hand-off views and their read-back | `make views` | A LEF cut to 700,000 bytes and a Liberty file cut to 400,000 bytes (make stops with exit 2); a Liberty file without its fix-up (1,824 port slacks off by more than 1 ps); a mode SDC with a false path from a missing port (`STA-0366`), and one with a `set_clock_gating_check` in `snb_functional.sdc` or `snb_high.sdc` (the SDC session stops with its file and line) |
 | Write rate at a 63-cycle hold | bench `write_hold63` | A B latency of 42 under the old count of the hold (62.02 cycles, BENCH FAIL) |
 | Row upsets in every word of both data buffers | bench `errors` | The write buffer's word-2 syndrome bit 5 forced to 1 in a scratch copy of the RTL (BENCH FAIL on the W beat's `axi_wuser`; the bench before the row upsets passed it) |
+| UE_COUNT of a write with uncorrectable words in both W beats | bench `errors` | The RTL of release 1.0, which counts the write once (UE_COUNT 1 against 2, 41 errors, BENCH FAIL) |
+| Nets of an ECO step without a guide or with router markers | `make final` (`flow/snb/eco.tcl`) | The hold steps on the r23 database (run r26) and on the r25 database, where the incremental global route left a net without a guide: the step stopped with `eco: 1 nets without wire have no guide` before the nets were made anew |
 
 ## 11 Tools
 
