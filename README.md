@@ -91,7 +91,7 @@ differ from it only in the ECO script) unless the run column names another.
 | Static IR drop per rail | <= 3% | 2.57% on VDD, 2.42% on VSS at TT | r25 |
 | Power, workload in high mode at TT | none | 188.5 mW (section 5) | r25 |
 | `make signoff` from a clean checkout | well inside one session | about 2 hours 43 minutes (1 h 32 min to the finished database, 1 h 11 min for the ECO stage, sign-off run and own checks) | r25 |
-| CI from an empty build | 20 minutes | 15 minutes (871 s) on the last landed commit before release 1.1; 18 minutes on 33f3f1e | commit 1ff5f90 |
+| CI from an empty build | 20 minutes | 19 minutes (1,110 s) on this machine with an empty HOME; 871 s on the CI service for commit 1ff5f90 | commit 9884d71 |
 
 ## 3 Clock trees
 
@@ -293,7 +293,9 @@ minutes (1,047 s) beside the placement and clock trees of release run r23:
 synthesis and global placement took 947 s of it, the function checks 163 s
 and the early sign-off run 100 s. On commit ae8623d, beside a global
 route on the machine before, the same steps took 40 minutes. The CI
-service passed it on commit 1ff5f90 in 871 s.
+service passed it on commit 1ff5f90 in 871 s, and `.ci/run` from a clean
+clone of 9884d71 with an empty HOME passed all seven steps in 1,110 s on
+this machine (global placement 1,000 s of it).
 
 The targets are listed below. `make` alone runs `make place`.
 
