@@ -36,7 +36,7 @@ entry that says "not run yet" has no covering run so far.
                                                                                              synthesized netlist failed this check at
                                                                                              power-up (run r16), mended by commit
                                                                                              7dd505e; 24 of 24 gate-level runs pass on
-                                                                                             r25
+                                                                                             r27
 6    Holds on a write that gets no B are       high      A release for every way a write     Testbench runs reset_mem, config and
      never released                                      ends. Window accesses not matched   opcodes, check review row 6: passed
 7    Link flits are decoded as requests and    high      Link flits counted at the pin       Testbench run link, check review row 7:
@@ -85,14 +85,14 @@ entry that says "not run yet" has no covering run so far.
                                                                                              failed because the PLL clocks reached four
                                                                                              mux flops with no buffer between; with
                                                                                              buffers there it passes in every mode on
-                                                                                             r19 and after (r25: 21 of 21)
+                                                                                             r19 and after (r27: 21 of 21)
 17   Asynchronous reset of the mux enables     medium    Reset through a falling-edge        Clock mux netlist simulation (tests/clk_mux)
      can cut a pulse                                     synchronizer                        with resets and switches at swept phases and
                                                                                              the delays of the database: 400 switches, no
                                                                                              glitch. Narrowest pulse 463.4 ps on the routed
                                                                                              r16 database (AND and OR gates), 468.4 ps
                                                                                              with the NAND gates on the routed r17
-                                                                                             database and 468.1 ps on r25: open against
+                                                                                             database and 468.1 ps on r27: open against
                                                                                              469 ps
 18   A double-bit read error gives Poison      low       Poisoned word leaves as zero data   Testbench run errors, check review row 18:
      with mismatched DataCheck                           with matching DataCheck             passed

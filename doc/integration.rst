@@ -228,7 +228,7 @@ the mux. The mux removes the old clock and starts the new one on low phases,
 within the 5.63 ns that the specification derives in section 2.1. The
 requirement allows no output phase shorter than the 469 ps high phase of
 ``mem_pll_a``. The narrowest phase measured with the routed delays of the
-release is 468.1 ps at SS (run r25), the low phase of ``mem_pll_a`` in
+release is 468.1 ps at SS (run r27), the low phase of ``mem_pll_a`` in
 steady state, which the README lists as open.
 
 6 Resets
@@ -286,7 +286,7 @@ Build                  ``mesh_clk`` chains                       ``mem_clk`` cha
 r17, r18 (routed)      0 to 8, 914 or 915 flops                  9 to 15, 870 or 871 flops
 r19 (placed)           0 to 8, 971 flops                         9 to 15, 879 or 880 flops
 r23, r24 (routed)      0 to 8, 971 flops                         9 to 15, 879 or 880 flops
-r25 (routed)           0 to 7, 971 flops; 8, 972 flops           9 to 15, 888 or 889 flops
+r25, r27 (routed)      0 to 7, 971 flops; 8, 972 flops           9 to 15, 888 or 889 flops
 =====================  ========================================  ========================================
 
 Placement writes each build's chain list (chain, domain, length and last
@@ -325,14 +325,14 @@ share of the SoC's static drop budget, counted from its M9 pins under the
 pads to the cells. The drop of the SoC's grid and package up to the pads
 adds to it, so the SoC must keep its own part within its total budget less
 3%. The block's measured drop is given below. It comes from sign-off's ir
-check on the released database (run r25) with the bump feed above, at TT,
+check on the released database (run r27) with the bump feed above, at TT,
 where the block draws 188.5 mW on the workload in high mode. Each SRAM is
 taken as its Liberty view's power plus 3 mW, about 8.6 mW, so these
 figures are estimates and on the high side. The worst drop lies at the
 request-FIFO macros at the inner corner.
 
 =====  =====  =================
-Rail   Limit  Measured (r25)
+Rail   Limit  Measured (r27)
 =====  =====  =================
 VDD    3%     2.57% (18 mV)
 VSS    3%     2.42% (17 mV)

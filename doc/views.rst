@@ -365,9 +365,9 @@ named here.
   handshake outputs in high and low mode).
 - The slack comparison of section 6.3 uses the model's own input transition
   and load, so it shows the model exact at those values only.
-- ``make views`` was last run on the released database of run r25 (before
-  that, on r24, r23 and r19). From an empty output folder it took about
-  475 s with ``-j2 VIEWS_THREADS=1`` beside the sign-off run, and every
+- ``make views`` was last run on the released database of run r27 (before
+  that, on r25, r24, r23 and r19). From an empty output folder it took about
+  480 s with ``-j2 VIEWS_THREADS=1`` beside the sign-off run, and every
   read-back passed: 1,856 pins, 384,491 instances in the GDS (288,719 of
   them fill) and the netlists, and 3,472 port slacks (3,476 in shift)
   within 0.00 ps of the routed design in each of the six models. The

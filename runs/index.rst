@@ -14,7 +14,8 @@ column. The r20 sign-off row rests on the lines that its run printed before a
 stop of the machine cut it off, and r21a gives setup before repair. r23,
 r24 and r25 give the sign-off command's slack as r17 and r18 do. r26 gives
 the ECO stage's own figures on the r23 database (its hold column is high
-mode at FF after its step; shift at FF ended at +5.6 ps).
+mode at FF after its step; shift at FF ended at +5.6 ps). r27 repeats
+r25 in one make from a clean clone of d1806a0, with the same figures.
 
 ========  =================  ============  ===========  =========  ======  ========  ======  ===============  ===================================
 Run       RTL commit         Stage         WNS (ps)     TNS (ns)   Hold    Overflow  DRC     Cells / insts    Record
@@ -49,6 +50,7 @@ r23       33f3f1e            release       +22.5        0.00       -3.7    0    
 r24       919f1d3 (r23 db)   ECO, release  +23.3        0.00       +1.1    0         0       88,658 placed    r24_release_eco.rst
 r25       6016b22, 9884d71   release       +12.9        0.00       +4.9    0         0       90,285 placed    r25_release.rst
 r26       33c068a, c6900b6   ECO trial     +23.3 est    0.00       +3.9    n/a       0       r23 db + 13      r26_tap_trim_trial.rst
+r27       d1806a0            release       +12.9        0.00       +4.9    0         0       90,285 placed    r27_release.rst
 ========  =================  ============  ===========  =========  ======  ========  ======  ===============  ===================================
 
 Stage times are given below in seconds of wall clock. r19 and r20 ran
@@ -58,18 +60,21 @@ replaced machine, with the views and the layout picture beside its
 sign-off run, and r24 redid the ECO stage and everything after it in the
 same build. r25 ran from an empty build on this machine; its ECO stage
 failed once (972 s) and was redone by a second make in the same build.
+r27 ran from an empty build on this machine in one make, with the views
+and the layout picture beside its sign-off run; every stage took 2 to 44%
+longer than in r25.
 
 ==============================  ==================  ==================  ==================  ==================  ==================
-Stage                           r19                 r20                 r23                 r24                 r25
-==============================  ==================  ==================  ==================  ==================  ==================
-Synthesis                       about 360           1,760 (beside r19)  154 (4 threads)     kept                128 (4 threads)
-Floorplan                       about 120           590                 68                  kept                51
-Placement                       about 1,200 (8)     4,150 (6)           764 (6)             kept                666 (6)
-Clock trees, four sessions      1,326 (6)           1,773 (6)           856 (6)             kept                634 (6)
-Global route and repair         5,188 (8)           not finished (4)    1,871 (6)           kept                1,705 (6)
-Detailed route (12 threads)     12,367              5,501               2,961               kept                2,234
-Finish and GDS                  about 300           not recorded        231                 kept                90 and 10
-ECO stage                       not run             not run             empty               955                 972 failed, 2,141
-Whole sign-off run              4,310 (-j 8)        cut off (-j 3)      2,247 (-j 10)       2,247 (-j 10)       1,570 (-j 10)
-Own checks                      not recorded        not run             808                 782                 522
-==============================  ==================  ==================  ==================  ==================  ==================
+Stage                           r19                 r20                 r23                 r24                 r25                 r27
+==============================  ==================  ==================  ==================  ==================  ==================  ==================
+Synthesis                       about 360           1,760 (beside r19)  154 (4 threads)     kept                128 (4 threads)     139 (4 threads)
+Floorplan                       about 120           590                 68                  kept                51                  58
+Placement                       about 1,200 (8)     4,150 (6)           764 (6)             kept                666 (6)             956 (6)
+Clock trees, four sessions      1,326 (6)           1,773 (6)           856 (6)             kept                634 (6)             882 (6)
+Global route and repair         5,188 (8)           not finished (4)    1,871 (6)           kept                1,705 (6)           2,252 (6)
+Detailed route (12 threads)     12,367              5,501               2,961               kept                2,234               2,389
+Finish and GDS                  about 300           not recorded        231                 kept                90 and 10           106 and 11
+ECO stage                       not run             not run             empty               955                 972 failed, 2,141   2,364
+Whole sign-off run              4,310 (-j 8)        cut off (-j 3)      2,247 (-j 10)       2,247 (-j 10)       1,570 (-j 10)       1,608 (-j 10)
+Own checks                      not recorded        not run             808                 782                 522                 603
+==============================  ==================  ==================  ==================  ==================  ==================  ==================

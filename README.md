@@ -13,7 +13,7 @@ and the hand-off views in [doc/views.rst](doc/views.rst).
 ![snb after routing](doc/images/snb_route.png)
 
 The picture shows the released L of 263.52 by 131.76 um after the detailed
-route and the ECO stage of run r25 (commit 9884d71, fill left out).
+route and the ECO stage of run r27 (commit d1806a0, fill left out).
 The read buffers form a row in the west body, the read-header and
 request-FIFO macros sit at the inner corner and the write buffers run along
 the east arm. The CHI pins are on
@@ -21,83 +21,81 @@ the north edge and the AXI pins on the notch.
 
 ## 1 Status
 
-Release 1.1 is commit 9884d71. Its sign-off run gave **SIGNOFF PASS** (28
-checks passed, six not applicable), so snb is signed off by the sign-off
-command. It does not meet every requirement. The project's own checks find
-the clock mux's narrowest pulse 0.9 ps under a 1,066 MHz half period, so
-`make signoff` ends with one own check failed, and one testbench run that
-is kept out of the run list fails on the design (a poisoned word with a
-two-bit upset). These two items stand in `signoff/pending` and in section
-7, beside a third row on the locked power model, which counts each
-register file at about 8.6 mW where the requirement takes 3 mW. The skew
-with the SRAM clock pins, open in release 1.0, meets 80 ps in every mode
-and corner (77.0 ps at SS), and UE_COUNT now counts W beats as interface
-section 6 says.
+snb is not signed off. The sign-off command passes on the release
+(**SIGNOFF PASS**, 28 checks passed, six not applicable), but two
+requirements are not met. The project's own `clk_mux` check finds the
+clock mux's narrowest pulse 0.9 ps under a 1,066 MHz half period, so
+`make signoff` ends with one own check failed. One testbench run, kept out
+of the run list, fails on the design (a poisoned word with a two-bit
+upset). Both misses stand in `signoff/pending` and in section 7, beside a
+third row on the locked power model, which counts each register file at
+about 8.6 mW where the requirement takes 3 mW.
 
-The figures of the release come from run r25 (runs/r25_release.rst), on
-this machine. It ran `make signoff` from a clean clone of commit 6016b22
-with an empty build folder: synthesis to the finished database took 1 hour
-32 minutes. Before its ECO stage began, the clone moved to commit c6900b6,
-and after that stage stopped on a net without a guide, to commit 9884d71.
-Both commits change only `flow/snb/eco.tcl`, and `make signoff` in the same
-build then redid the ECO stage, the GDS, the sign-off run and the own
-checks in 1 hour 11 minutes. A clean checkout of 9884d71 runs the stages
-of both, about 2 hours 43 minutes on this machine. Release 1.0 (commit
-919f1d3, runs r23 and r24) stays in the records.
+Release 1.2 is commit d1806a0. The figures of the release come from run
+r27 (runs/r27_release.rst), one `make SYNTH_THREADS=4 FLOW_THREADS=6
+ROUTE_THREADS=12 SIGNOFF_JOBS=10 signoff` from a clean clone of that
+commit with an empty build folder and an empty HOME, on this machine. It
+took 3 hours 9 minutes from synthesis to the end of the own checks. Its
+finished DEF and netlists are byte for byte those of run r25, which built
+release 1.1 (commit 9884d71) in two makes, and every figure of its
+sign-off report is r25's. Commits 9884d71 and d1806a0 differ only in
+documents, run records, the layout picture, the pending list and
+`runs/signoff.csv`.
+Release 1.0 (commit 919f1d3, runs r23 and r24) and release 1.1 stay in the
+records.
 
 `signoff run signoff/snb.toml --release` on the same database passed
 (`SIGNOFF PASS snb: 29 passed`, the record check comparing every recorded
-figure with `runs/signoff.csv`), in 1,585 s at `-j 10`. Commits after
-9884d71 change only documents, run records, the layout picture, the
-pending list and `runs/signoff.csv`, which r25's `--record` wrote.
+figure with `runs/signoff.csv`), in 2,211 s at `-j 7` beside a CI run.
+Commits after d1806a0 change only documents, run records and the pending
+list. `runs/signoff.csv`, which r27's `--record` wrote again, is unchanged.
 
 ## 2 Targets and results
 
 The targets and the results of the release are listed below. Every figure
-comes from run r25 (commit 9884d71, on the stages of commit 6016b22, which
-differ from it only in the ECO script) unless the run column names another.
+comes from run r27 (commit d1806a0) unless the run column names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off run, all checks | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r25 |
-| Testbench, 12 runs | all pass | 12 of 12 pass (18 items) | r25 |
-| Read throughput (workload, B 40, R 60) | <= 2.0 cycles per line | 2.000 | r25, bench `workload` |
-| Write throughput (workload) | <= 2.0 cycles per line | 1.999 | r25, bench `workload` |
-| Write throughput at a 63-cycle tracker hold | <= 2.0 cycles per line | 2.000 at a hold of 63.67 cycles (AXI B latency 40), met with no margin | r25, bench `write_hold63` |
-| Write throughput at AXI B latency 63 | none, characterization | 2.610 | r25, bench `write_hold63` |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | r25 |
-| Coverage, lines / branches | 90% / 90% | 99.82% / 99.79% | r25 |
+| Sign-off run, all checks | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r27 |
+| Testbench, 12 runs | all pass | 12 of 12 pass (18 items) | r27 |
+| Read throughput (workload, B 40, R 60) | <= 2.0 cycles per line | 2.000 | r27, bench `workload` |
+| Write throughput (workload) | <= 2.0 cycles per line | 1.999 | r27, bench `workload` |
+| Write throughput at a 63-cycle tracker hold | <= 2.0 cycles per line | 2.000 at a hold of 63.67 cycles (AXI B latency 40), met with no margin | r27, bench `write_hold63` |
+| Write throughput at AXI B latency 63 | none, characterization | 2.610 | r27, bench `write_hold63` |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | r27 |
+| Coverage, lines / branches | 90% / 90% | 99.82% / 99.79% | r27 |
 | One-cycle match and allocate | 1 `mesh_clk` cycle | assertion holds in every run | RTL assertion |
 | Completion to first data flit | <= 5 `mesh_clk` cycles | 4 cycles, assertion holds | RTL assertion |
-| Gate-level runs, synthesized and routed netlists | all pass | 24 of 24 | r25 |
-| Routed netlist against the RTL (sign-off rtl, equiv) | pass | pass | r25 |
-| Die outline | 263.52 by 131.76 um (34,722 um2) | 263.52 by 131.76 um, 34,721 um2 | r25 |
-| Starting utilization | 52% | 52.3% of the L; 61.0% after routing and fill | r25 |
-| Placed instances | about 48,000 planned | 90,285 cells after repair (81,239 synthesized) | r25 |
-| Setup at SS, all modes | met | +12.9 ps in high and low; +553.4 ps in shift | r25 |
-| Hold at SS, TT and FF, all modes | met | +6.3 ps in high and low at FF; +4.9 ps in shift at FF | r25 |
-| Recovery and removal | met | recovery +587 ps at SS; removal +24.8 ps in shift at FF | r25 |
-| Slew, capacitance, fanout, port buffers | <= 320 ps at every corner; a buffer at every port | slew at most 287.1 ps, capacitance at most 21.1 of 23.04 fF; every port buffered | r25 |
-| Clock insertion, `mesh_clk` / `mem_clk` | <= 350 / 400 ps | 290.1 / 291.7 ps at SS | r25 |
-| Skew per domain, SRAM pins included | <= 80 ps | 77.0 ps on `mesh_clk`, 70.6 ps on `mem_clk` (at SS) | r25 |
-| Mux narrowest pulse / switch time | >= 469 ps / <= 7.5 ns | **468.1 ps at SS, 468.8 ps at FF, open** / 4.99 ns | r25 |
-| No unknown control output after reset | none | none (18 passed) | r25, `tests/xprop` |
-| Scan shift through 16 chains | all pass | 16 chains, longest 972 flops | r25 |
-| SLVT share | <= 25% | 1.14% | r25 |
-| Global route overflow | 0 | 0 | r25 |
-| Detailed route markers | 0 | 0 (2,234 s); ECO routes 0 | r25 |
-| DRC | no class beyond a stock block's | pass | r25 |
-| LVS, routing shorts and opens | clean | pass | r25 |
-| Static IR drop per rail | <= 3% | 2.57% on VDD, 2.42% on VSS at TT | r25 |
-| Power, workload in high mode at TT | none | 188.5 mW (section 5) | r25 |
-| `make signoff` from a clean checkout | well inside one session | about 2 hours 43 minutes (1 h 32 min to the finished database, 1 h 11 min for the ECO stage, sign-off run and own checks) | r25 |
-| CI from an empty build | 20 minutes | 19 minutes (1,110 s) on this machine with an empty HOME; 871 s on the CI service for commit 1ff5f90 | commit 9884d71 |
+| Gate-level runs, synthesized and routed netlists | all pass | 24 of 24 | r27 |
+| Routed netlist against the RTL (sign-off rtl, equiv) | pass | pass | r27 |
+| Die outline | 263.52 by 131.76 um (34,722 um2) | 263.52 by 131.76 um, 34,721 um2 | r27 |
+| Starting utilization | 52% | 52.3% of the L; 61.0% after routing and fill | r27 |
+| Placed instances | about 48,000 planned | 90,285 cells after repair (81,239 synthesized) | r27 |
+| Setup at SS, all modes | met | +12.9 ps in high and low; +553.4 ps in shift | r27 |
+| Hold at SS, TT and FF, all modes | met | +6.3 ps in high and low at FF; +4.9 ps in shift at FF | r27 |
+| Recovery and removal | met | recovery +587 ps at SS; removal +24.8 ps in shift at FF | r27 |
+| Slew, capacitance, fanout, port buffers | <= 320 ps at every corner; a buffer at every port | slew at most 287.1 ps, capacitance at most 21.1 of 23.04 fF; every port buffered | r27 |
+| Clock insertion, `mesh_clk` / `mem_clk` | <= 350 / 400 ps | 290.1 / 291.7 ps at SS | r27 |
+| Skew per domain, SRAM pins included | <= 80 ps | 77.0 ps on `mesh_clk`, 70.6 ps on `mem_clk` (at SS) | r27 |
+| Mux narrowest pulse / switch time | >= 469 ps / <= 7.5 ns | **468.1 ps at SS, 468.8 ps at FF, open** / 4.99 ns | r27 |
+| No unknown control output after reset | none | none (18 passed) | r27, `tests/xprop` |
+| Scan shift through 16 chains | all pass | 16 chains, longest 972 flops | r27 |
+| SLVT share | <= 25% | 1.14% | r27 |
+| Global route overflow | 0 | 0 | r27 |
+| Detailed route markers | 0 | 0 (2,375 s); ECO routes 0 | r27 |
+| DRC | no class beyond a stock block's | pass | r27 |
+| LVS, routing shorts and opens | clean | pass | r27 |
+| Static IR drop per rail | <= 3% | 2.57% on VDD, 2.42% on VSS at TT | r27 |
+| Power, workload in high mode at TT | none | 188.5 mW (section 5) | r27 |
+| `make signoff` from a clean checkout | well inside one session | 3 hours 9 minutes in one make (2 h 33 min to the finished database, 27 min for the sign-off run, 10 min for the own checks) | r27 |
+| CI from an empty build | 20 minutes | 25 minutes (1,466 s) on this machine with an empty HOME, beside the release run of r27 at `-j 7`; 1,110 s alone for commit 9884d71; 871 s on the CI service for commit 1ff5f90 | commit d1806a0 |
 
 ## 3 Clock trees
 
 Clock insertion and skew of the released database in each mode, SRAM clock
 pins included, are given below (`make clock_report`, own check
-`clock_tree`, run r25). The limits are 350 ps of insertion on `mesh_clk`,
+`clock_tree`, run r27). The limits are 350 ps of insertion on `mesh_clk`,
 400 ps on `mem_clk` and 80 ps of skew in each domain. In shift both domains
 run on `scan_clk`, which has no insertion limit.
 
@@ -111,9 +109,9 @@ run on `scan_clk`, which has no insertion limit.
 | shift | FF | 276.1 / 64.6 | 240.6 / 68.9 | 30.6 / 26.8 |
 
 The SRAM clock taps are sized on global-route wires (estimate 74.9 ps on
-`mesh_clk` in r25), and the SS step of high mode in the ECO stage trims
+`mesh_clk` in r27), and the SS step of high mode in the ECO stage trims
 on the extracted wires any tap whose pin lies more than 78 ps before the
-latest register (runs/r26_tap_trim_trial.rst). In r25 no pin did, so the
+latest register (runs/r26_tap_trim_trial.rst). In r27 no pin did, so the
 trim changed nothing; on the r23 database it took the `mesh_clk` skew from
 88.4 to 79.5 ps. Sign-off's clocks check, which judges the registers on
 port paths and leaves the SRAM pins out, passes in every mode and corner.
@@ -123,7 +121,7 @@ port paths and leaves the SRAM pins out, passes in every mode and corner.
 The clock mux netlist simulation (`tests/clk_mux/run.sh`, own check
 `clk_mux`) cuts the mux from the released database with its SPEF and
 switches set points both ways at 25 phase offsets and 8 select points in
-each direction, with resets at swept phases. Its results on r25 are listed
+each direction, with resets at swept phases. Its results on r27 are listed
 below; the bar is 469 ps and 7.5 ns.
 
 | Corner | Narrowest pulse (ps) | `mem_pll_a` high / low (ps) | Duty-cycle distortion, `mem_pll_a` / `mem_pll_b` (ps) | Longest switch (ns) | Switches, errors |
@@ -139,7 +137,7 @@ switch makes a narrower one.
 Sign-off's power check runs the sustained workload (`+test=workload`) on
 the routed netlist with extracted parasitics, in high mode at TT, with
 `mesh_clk` at 1 ns and `mem_pll_a` at 0.938 ns, over 4,290.7 ns, with
-100% of 316,109 pins annotated. The block draws 188.5 mW (r25), split as
+100% of 316,109 pins annotated. The block draws 188.5 mW (r27), split as
 listed below.
 
 | Part | Power (mW) |
@@ -177,10 +175,12 @@ The first two items and the register-file power stand in
 check fails on.
 
 - The clock mux's narrowest output pulse is 468.1 ps at SS and 468.8 ps at
-  FF with the routed delays of r25, against 469 ps, with no glitch in 400
+  FF with the routed delays of r27, against 469 ps, with no glitch in 400
   switches at swept phases. It is the low phase of `mem_pll_a` in steady
-  state. The bar is the half period of `mem_pll_a` itself, so any
-  difference between the rise and fall delays of the path misses it.
+  state. The bar is the half period of `mem_pll_a` itself. The high and
+  low phases add up to the period, so both reach half of it only when the
+  rise and fall delays of the path are equal: any difference between them
+  misses the bar in one phase by that difference.
   Three attempts are recorded: AND and OR gates (5 to 16 ps), NAND gating
   (r17, r18), and drive strengths chosen from each PLL pin to the output
   with a port buffer (commit bf95452), which leave 0.5 to 1.8 ps of
@@ -195,7 +195,7 @@ check fails on.
   macros with no bit to spare, so a poison bit of its own would need wider
   macros.
 - The `mesh_clk` skew meets 80 ps with 3.0 ps to spare at SS (77.0 ps in
-  r25). The ECO trim holds a 2 ps guard, and the routes of later ECO steps
+  r27). The ECO trim holds a 2 ps guard, and the routes of later ECO steps
   took 0.9 ps of it on the r23 database (r26), so a larger ECO may need a
   wider guard.
 - The write rate at a 63-cycle tracker hold is met with no margin. Under
@@ -217,11 +217,11 @@ check fails on.
   command's notes (`signoff help closing`) report hold inside an ASAP7
   block 4 to 6 ps worse in flat timing at its top than alone.
 - The ECO steps route clock nets again besides their own (14 in the SS
-  step of high mode and 8 in the hold step of shift mode on r25: the
+  step of high mode and 8 in the hold step of shift mode on r27: the
   roots, the first levels of each tree and some SRAM taps). Their effect
-  is inside the r25 figures.
+  is inside the r27 figures.
 - The incremental global route gives no guide to a net that keeps its pins
-  (runs/r26_tap_trim_trial.rst), and to an occasional changed one (r25).
+  (runs/r26_tap_trim_trial.rst), and to an occasional changed one (r25 and r27).
   The ECO stage makes such nets anew, which routed every case seen, but
   the cause inside the router is not known.
 - The register-file power counts each macro twice over: its Liberty view
@@ -241,8 +241,8 @@ and reads each back with the tool that will use it; none is committed.
 `VIEWS_FROM` names another finished database folder and `VIEWS_DIR` another
 output folder. Each OpenROAD session takes `VIEWS_THREADS` threads (2 by
 default), so `make -j2 VIEWS_THREADS=1 views` runs two sessions at a time on
-two threads. From an empty output folder this took about 475 s for the
-released database (r25). The views are described in doc/views.rst.
+two threads. From an empty output folder this took about 480 s for the
+released database (r27). The views are described in doc/views.rst.
 
 The integration SDC of each mode and corner is written in an OpenROAD
 session of its own, with only that corner's Liberty and `snb.spef` loaded,
@@ -255,15 +255,15 @@ command is counted by name. When `write_sdc` writes no command of a name
 that was called, the session stops with the file and line of the first call,
 so a constraint cannot be dropped from the integration SDC unseen.
 
-On the released database of r25 every read-back passed, as listed below.
+On the released database of r27 every read-back passed, as listed below.
 
-| View | Read back by | Result on r25 |
+| View | Read back by | Result on r27 |
 |---|---|---|
 | `snb.gds`, with fill | KLayout | 384,491 instances (288,719 of them fill), 16 register files without layout (the kit has no GDS for them) |
 | `snb.lef`, the L with pins and obstructions per layer | OpenROAD, with the netlists | 1,856 pins, ports match the netlist |
 | `snb.v`, `snb_pg.v` | OpenROAD (read_lef, read_verilog, link) | instance counts match the database |
 | `snb.spef` (one extraction rule set serves SS, TT and FF) | OpenROAD, in every model session | every driver with a load annotated |
-| `snb_MODE_CORNER.lib` and `_min.lib`, high, low and shift at SS and FF | OpenSTA timing a wrapper that instantiates snb (`tests/cases/snb_wrapper.v`) | 3,472 port slacks (3,476 in shift) within 0.01 ps of the routed design (0.00 ps on r25) |
+| `snb_MODE_CORNER.lib` and `_min.lib`, high, low and shift at SS and FF | OpenSTA timing a wrapper that instantiates snb (`tests/cases/snb_wrapper.v`) | 3,472 port slacks (3,476 in shift) within 0.01 ps of the routed design (0.00 ps on r27) |
 | `snb_MODE_CORNER.sdc` | The writing session, then OpenSTA with the Liberty | every constraint command of the mode SDC written back (12 names in high and low, 10 in shift); read with no warning |
 | `snb.pins`, the pin order along the six edges | OpenROAD, against the LEF | every pin found on its edge |
 
@@ -295,7 +295,9 @@ and the early sign-off run 100 s. On commit ae8623d, beside a global
 route on the machine before, the same steps took 40 minutes. The CI
 service passed it on commit 1ff5f90 in 871 s, and `.ci/run` from a clean
 clone of 9884d71 with an empty HOME passed all seven steps in 1,110 s on
-this machine (global placement 1,000 s of it).
+this machine (global placement 1,000 s of it). From a clean clone of
+d1806a0 with an empty HOME it passed all seven steps in 1,466 s, beside
+the `--release` run of r27 at `-j 7` (global placement 1,339 s of it).
 
 The targets are listed below. `make` alone runs `make place`.
 
@@ -355,11 +357,12 @@ rebuilds the views of a newer final database and nothing else. A
 `VIEWS_FROM` folder other than `build/snb/final` is always taken as it
 stands, and `make own` never starts the flow.
 
-These steps were followed as written in a clean clone of 9884d71 with the
-final folder and chain report of r25 copied in: `make -j2
+These steps were followed as written in a clean clone of d1806a0 with the
+final folder and chain report of r27 copied in: `make -j2
 VIEWS_THREADS=1 -o build/snb/final/snb.odb -o build/snb/final/snb.gds
-views` built and read back every view in 390 s, and `make own THREADS=4`
-gave the six results of r25 in 658 s, beside the release run of section 1.
+views` built and read back every view in 503 s, and `make own THREADS=4`
+gave the six results of r27 in 690 s, beside the sign-off run and own
+checks of r27.
 For release 1.0 (919f1d3), in another clean clone, `make unit`,
 `make clk-mux`, `make bench` (`SIGNOFF PARTIAL`, 4 passed, lock not
 applicable there), `make model`, `make synth`, `make floorplan` and `make
@@ -374,9 +377,9 @@ placed database the pin shorts that sign-off's routing and lvs checks find
 only after routing. `make own` runs the six checks, five on the final
 database and the four-state simulation on the RTL, each ending in a line
 `own: NAME PASS` or `FAIL` with its figure, and then `own: N passed, N
-failed`, and fails if any check fails. On the released database (r25) it
+failed`, and fails if any check fails. On the released database (r27) it
 gives 5 passed and 1 failed, `clk_mux` (468.1 ps), which is in the open
-items. It took 522 s at 8 threads.
+items. It took 603 s at 8 threads in r27.
 `make signoff` runs the same checks after the sign-off command, and
 `make ci` runs the unit test, the clock mux simulation and the floorplan and
 scan check.
