@@ -210,8 +210,11 @@ check fails on.
   read enable (a read that no output uses) and the run term of the
   write-response push (visible only with a B that breaks AXI). The control
   draw's survivor is the read-buffer read enable of the read return stuck
-  at 1, a read whose data nothing takes; the command's set-aside analysis
-  did not decide it.
+  at 1. The read return sends the read data only in the stage after a
+  launch from the read buffer, which reads with or without the mutant, and
+  the port register of `chi_txdat_flit` loads only when a flit is sent, so
+  the extra reads reach no port. The command's set-aside analysis did not
+  decide it, and no proof of this was run here.
 - Hold margins are thin. The worst hold is +4.9 ps in shift at FF and
   +6.3 ps in high and low at FF, both at input ports. The sign-off
   command's notes (`signoff help closing`) report hold inside an ASAP7
