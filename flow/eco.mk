@@ -90,12 +90,12 @@ $(ECO_BUILD)/patch.txt: $(BACK_FINAL)/snb.odb $(ECO_SYNTH_DIR)/snb.v flow/eco_pa
 	  $(addprefix --lib ,$(ECO_LIBS)) --out $@.tmp --report $(ECO_BUILD)/patch_report.txt
 	mv $@.tmp $@
 
-# The patch step reads the released constraints, since the marks that the
-# crossing's bound names do not exist before the patch.
+# The patch step reads the released constraints, and the mark crossing's
+# bound once the patch has made the marks that it names.
 # Router markers after the patch step's route stop it with exit code 4, and
 # eco_func_mend.tcl routes the nets that they name again and finishes it.
 $(ECO_BUILD)/step0_patch.odb: $(ECO_BUILD)/patch.txt flow/snb/eco_func.tcl flow/snb/eco_func_lib.tcl \
-    flow/snb/eco_func_mend.tcl flow/snb/taps.tcl $(BACK_SETUP) $(BACK_SDC)
+    flow/snb/eco_func_mend.tcl flow/snb/taps.tcl eco/poison_mark.sdc $(BACK_SETUP) $(BACK_SDC)
 	mkdir -p $(ECO_LOGS)
 	rm -f $(ECO_BUILD)/step0_patch_failed.odb
 	log=$(ECO_LOGS)/patch.log; \

@@ -135,12 +135,19 @@ reason = "write-buffer poison marks, read on mem_clk with their row only after t
 # ----------------------------------------------------------------------------
 # Goals of the ECO
 # ----------------------------------------------------------------------------
-# Set before the first ECO run from its trial on the clock-tree database:
-# 4,493 patch cells and 81 repair buffers added, 1,574 dead gates swept, and
-# about 6,000 nets with new pins, with room for the timing steps' repairs.
+# First set before run r29a from the trial on the clock-tree database (4,493
+# patch cells, 81 repair buffers, 1,574 dead gates swept, about 6,000 nets
+# with new pins) for an incremental route of the changed nets: 5,500 cells
+# added, 2,000 removed and 9,000 nets rerouted. That route did not converge
+# at this size (runs r29a and r30b), so the patch step routes the whole
+# design again, keeping only the clock nets that the patch leaves alone.
+# Set again during run r31, from run r30c's figures: 5,306 cells added by
+# the patch step and 275 by the first timing step, 943 removed, and 90,978
+# signal wires destroyed and routed again; run r31 adds the hold repair at
+# FF on global-route wires ahead of the route.
 [[goal]]
 figure = "cells_added"
-max    = 5500
+max    = 7000
 
 [[goal]]
 figure = "cells_removed"
@@ -148,4 +155,4 @@ max    = 2000
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 9000
+max    = 95000

@@ -3,7 +3,9 @@
 # Functional patch on the released database of snb
 # ============================================================================
 
-set corners {SS}
+# Setup and slew are repaired at SS, hold at FF. The high mode's
+# constraints serve both, as in the released route (route.tcl).
+set corners {SS FF}
 source flow/snb/setup.tcl
 source flow/snb/taps.tcl
 
@@ -11,21 +13,21 @@ set input    [env_or STAGE_IN  $build_dir/final/snb.odb]
 set spef_in  [env_or SPEF_IN   [file rootname $input].spef]
 set patch    [env_or ECO_PATCH $build_dir/eco_func/patch.txt]
 set output   [env_or STAGE_OUT $build_dir/eco_func/step0_patch.odb]
+set mark_sdc [env_or ECO_MARK_SDC eco/poison_mark.sdc]
 set step     [file rootname [file tail $output]]
 file mkdir [file dirname $output]
 
 read_db $input
 source flow/lib/settings.tcl
 set ::clock_tree_built 1
-read_spef $spef_in
+source flow/snb/eco_func_lib.tcl
+read_view_spef $spef_in
 read_sdc_checked $sdc_high
 set_max_fanout 1000 [current_design]
 
 set stage_start [clock seconds]
 set block [ord::get_db_block]
 set db    [ord::get_db]
-
-source flow/snb/eco_func_lib.tcl
 
 report_eco_timing before
 
@@ -37,6 +39,25 @@ remove_fillers
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
+}
+
+# Pins of each clock net, so that the route keeps the released wires of
+# every clock net that the patch leaves as it was
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set clock_nets_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+    dict set clock_nets_before [$net getName] [net_pins $net]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -342,7 +363,19 @@ if {$unplaced > 0} {
 # The new loads on released nets (the write buffer's read row drives the
 # 64:1 mark multiplexers) are buffered before legalization. The new nets
 # carry no parasitics yet, so the resizer sees their pin loads only.
-repair_design -slew_margin 10
+#
+# scan_en and scan_mode are constant in high mode, and the resizer leaves a
+# constant net alone. The new registers' scan enables hang on the root of
+# the released scan-enable tree, which then drove 299 pins at 3.45 ns of
+# slew after the route (run r30c, 145 of its 741 slew violations' nets and
+# most of their pins). Their case analysis is lifted for each slew repair,
+# as in the released route (route.tcl).
+proc repair_slew {margin args} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin $margin {*}$args
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+repair_slew 10
 set repair_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $cells_before [$inst getName]] && ![dict exists $placed $inst]} {
@@ -625,6 +658,12 @@ puts "FIGURE eco_func_scan_longest_chain $longest"
 # ----------------------------------------------------------------------------
 # Timing of the patch
 # ----------------------------------------------------------------------------
+# The mark crossing's bound names the new mark registers, so it is read
+# once they exist. Without it the repairs below saw the marks' paths to
+# mem_clk under the released constraints only, and after the route the
+# mark multiplexer missed its bound by 335.8 ps (run r30c).
+read_sdc_checked $mark_sdc
+
 # The new nets have no wires yet, so their delays are estimated from
 # placement.
 estimate_parasitics -placement
@@ -638,11 +677,12 @@ report_checks -path_delay max -group_path_count 5 -format end -digits 1
 # 1,198 slew violations where new cells drive released loads across the
 # rows (run r30a). Repaired only after the route, in the first ECO step,
 # every net that the repair touches would be routed a second time. Slew and
-# setup are therefore repaired here; hold is left to the ECO steps at FF.
+# setup are therefore repaired here, and again with hold on global-route
+# wires below.
 # Buffers of the released netlist are kept (-skip_buffer_removal). A start
 # cell that the repair resizes may move in legalization, and the frozen
 # check lists it.
-repair_design -slew_margin 10
+repair_slew 10
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 set timing_cells {}
 foreach inst [$block getInsts] {
@@ -729,8 +769,46 @@ puts "FIGURE eco_func_cells_removed $removed_cells"
 # 10,000 markers after a first pass of 45 to 60 minutes, and run r29a still
 # had 3,731 after four cleanup passes. The released database's own detailed
 # route, from its global route, reached 0 markers in 35 minutes at twelve
-# threads (run r30). Every wire is new, so the frozen check's nets_rerouted
-# counts every net.
+# threads (run r30).
+#
+# The clock nets keep their released wires, unless the patch changed their
+# pins or a cell on them. Routed again with the rest, the mem_clk tree's
+# wires changed so much that a leaf buffer's delay went from 39.3 to
+# 81.4 ps at FF, and 265 endpoints missed hold at FF in high mode, most of
+# them released paths (run r30c, against none on the released database).
+# A kept net has wires and no guide, so the router reads it as routed and
+# does not rip it up.
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne
+      [list [[$inst getMaster] getName] [$inst getOrigin]]} {
+    dict set changed_cells $name 1
+  }
+}
+set kept_clock_nets {}
+set kept_names {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" ||
+      ![dict exists $clock_nets_before $name] || [dict get $clock_nets_before $name] ne [net_pins $net]} {
+    continue
+  }
+  set touched 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+      set touched 1
+      break
+    }
+  }
+  if {!$touched} {
+    lappend kept_clock_nets $net
+    dict set kept_names $name 1
+  }
+}
+puts "FIGURE eco_func_clock_nets [dict size $clock_nets_before]"
+puts "FIGURE eco_func_clock_nets_kept [llength $kept_clock_nets]"
+
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -738,7 +816,7 @@ foreach net [$block getNets] {
   }
   $net clearGuides
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && ![dict exists $kept_names [$net getName]]} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
@@ -754,6 +832,87 @@ set_global_routing_layer_adjustment M7 0.15
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_$step.rpt -verbose
 puts "FIGURE eco_func_global_route_seconds [expr {[clock seconds] - $stage_start}]"
+
+# ----------------------------------------------------------------------------
+# Repair on global-route wires
+# ----------------------------------------------------------------------------
+# As in the released route (route.tcl): slew and setup at SS with margins
+# for the routed wires, then hold at FF. In run r30c the placement
+# estimates above read -48.9 ps and 308 slew violations, and the routed
+# wires -335.8 ps and 741. New cells are legalized with the start cells
+# locked, inside an incremental global route. Here the setup repair may
+# remove buffers: the placement repair's buffers of the read row's fanout
+# to the mark multiplexers formed a chain of 14 (run r30c, 400 ps of the
+# mark_read path). A released buffer that it removes is a removed start
+# cell, which the frozen check lists.
+set repair_start [clock seconds]
+estimate_parasitics -global_routing
+report_eco_timing global_route
+set cells_grt [llength [$block getInsts]]
+global_route -start_incremental
+repair_slew 20 -cap_margin 10
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] &&
+      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set padded {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]] && ![dict exists $placed $inst]} {
+    dict set placed $inst 1
+    lappend padded [get_cells [$inst getName]]
+  }
+}
+puts "FIGURE eco_func_global_route_repair_cells [llength $padded]"
+if {[llength $padded] > 0} {
+  set_placement_padding -instances $padded -left 1 -right 1
+}
+detailed_placement -max_displacement {300 60}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -congestion_report_file $report_dir/congestion_${step}_repair.rpt
+check_placement
+estimate_parasitics -global_routing
+report_eco_timing global_route_repaired
+puts "FIGURE eco_func_global_route_repair_seconds [expr {[clock seconds] - $repair_start}]"
+
+# The kept clock nets lose the guides that the global route gave them
+set lost 0
+foreach net $kept_clock_nets {
+  $net clearGuides
+  if {[$net getWire] eq "NULL"} {
+    incr lost
+  }
+}
+if {$lost > 0} {
+  error "eco_func: $lost kept clock nets lost their wires"
+}
+
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    incr new_cells
+  }
+}
+puts "FIGURE eco_func_cells_added_routed $new_cells"
+set removed_cells 0
+set removed_file [open [file rootname $output]_removed.txt w]
+dict for {name cell} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed_cells
+    puts $removed_file $name
+  }
+}
+close $removed_file
+puts "FIGURE eco_func_cells_removed_routed $removed_cells"
 
 set route_start [clock seconds]
 set drc_report $report_dir/eco_drc_$step.rpt

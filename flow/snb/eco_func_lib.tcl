@@ -5,14 +5,30 @@
 # Sourced by eco_func.tcl and eco_func_mend.tcl after the database and the
 # high mode's constraints are read.
 
+# With several corners loaded, setup and slew are the worst over them (SS)
+# and hold too (FF).
 proc report_eco_timing {when} {
-  puts "eco_func: high SS $when"
+  puts "eco_func: high $::corners $when"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
   puts [format "FIGURE eco_func_setup_wns_%s_ps %.1f" $when [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   puts [format "FIGURE eco_func_setup_tns_%s_ps %.1f" $when [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts [format "FIGURE eco_func_hold_wns_%s_ps %.1f" $when [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts "FIGURE eco_func_hold_violations_$when [sta::endpoint_violation_count min]"
   puts "FIGURE eco_func_slew_violations_$when [sta::max_slew_violation_count]"
+}
+
+# Extracted parasitics, one file for every loaded corner (the kit has one
+# set of extraction rules)
+proc read_view_spef {path} {
+  if {[llength $::corners] > 1} {
+    foreach corner $::corners {
+      read_spef -corner $corner $path
+    }
+  } else {
+    read_spef $path
+  }
 }
 
 # Markers in a router report, and the signal nets that they name
@@ -93,7 +109,7 @@ proc finish_patch_step {drc_report output} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef [file rootname $output].spef
 
-  read_spef [file rootname $output].spef
+  read_view_spef [file rootname $output].spef
   report_eco_timing after
   puts "FIGURE eco_func_seconds [expr {[clock seconds] - $stage_start}]"
 }

@@ -10,7 +10,7 @@
 # the timing ECO (eco.tcl), and then finishes as the patch step does: fill,
 # supplies, database, DEF, netlists and SPEF.
 
-set corners {SS}
+set corners {SS FF}
 source flow/snb/setup.tcl
 
 set input   [env_or STAGE_IN  $build_dir/eco_func/step0_patch_failed.odb]
@@ -22,6 +22,7 @@ read_db $input
 source flow/lib/settings.tcl
 set ::clock_tree_built 1
 read_sdc_checked $sdc_high
+read_sdc_checked [env_or ECO_MARK_SDC eco/poison_mark.sdc]
 source flow/snb/eco_func_lib.tcl
 
 set stage_start [clock seconds]
