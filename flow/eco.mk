@@ -91,17 +91,29 @@ $(ECO_BUILD)/patch.txt: $(BACK_FINAL)/snb.odb $(ECO_SYNTH_DIR)/snb.v flow/eco_pa
 	mv $@.tmp $@
 
 # The patch step reads the released constraints, and the mark crossing's
-# bound once the patch has made the marks that it names.
-# Router markers after the patch step's route stop it with exit code 4, and
-# eco_func_mend.tcl routes the nets that they name again and finishes it.
-$(ECO_BUILD)/step0_patch.odb: $(ECO_BUILD)/patch.txt flow/snb/eco_func.tcl flow/snb/eco_func_lib.tcl \
-    flow/snb/eco_func_mend.tcl flow/snb/taps.tcl eco/poison_mark.sdc $(BACK_SETUP) $(BACK_SDC)
+# bound once the patch has made the marks that it names. It ends after the
+# global route and its repair (step0_grt.odb); eco_func_route.tcl routes
+# that database in detail. Router markers after that route stop it with
+# exit code 4, and eco_func_mend.tcl routes the nets that they name again
+# and finishes it.
+$(ECO_BUILD)/step0_grt.odb: $(ECO_BUILD)/patch.txt flow/snb/eco_func.tcl flow/snb/eco_func_lib.tcl \
+    flow/snb/taps.tcl eco/poison_mark.sdc $(BACK_SETUP) $(BACK_SDC)
 	mkdir -p $(ECO_LOGS)
-	rm -f $(ECO_BUILD)/step0_patch_failed.odb
 	log=$(ECO_LOGS)/patch.log; \
 	STAGE_IN=$(BACK_FINAL)/snb.odb SPEF_IN=$(BACK_FINAL)/snb.spef ECO_PATCH=$< STAGE_OUT=$@ \
 	SCAN_REPORT=$(ECO_BUILD)/scan/chains.txt \
 	  $(eco_router) flow/snb/eco_func.tcl > $$log 2>&1; \
+	status=$$?; \
+	grep -h '^FIGURE' $$log; \
+	if [ $$status -ne 0 ]; then echo "eco_func failed, see $$log"; exit 1; fi
+
+$(ECO_BUILD)/step0_patch.odb: $(ECO_BUILD)/step0_grt.odb flow/snb/eco_func_route.tcl flow/snb/eco_func_lib.tcl \
+    flow/snb/eco_func_mend.tcl eco/poison_mark.sdc $(BACK_SETUP) $(BACK_SDC)
+	mkdir -p $(ECO_LOGS)
+	rm -f $(ECO_BUILD)/step0_patch_failed.odb
+	log=$(ECO_LOGS)/patch_route.log; \
+	STAGE_IN=$< STAGE_OUT=$@ \
+	  $(eco_router) flow/snb/eco_func_route.tcl > $$log 2>&1; \
 	status=$$?; \
 	grep -h '^FIGURE' $$log; \
 	if [ $$status -eq 4 ]; then \

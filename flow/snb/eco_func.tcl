@@ -12,7 +12,7 @@ source flow/snb/taps.tcl
 set input    [env_or STAGE_IN  $build_dir/final/snb.odb]
 set spef_in  [env_or SPEF_IN   [file rootname $input].spef]
 set patch    [env_or ECO_PATCH $build_dir/eco_func/patch.txt]
-set output   [env_or STAGE_OUT $build_dir/eco_func/step0_patch.odb]
+set output   [env_or STAGE_OUT $build_dir/eco_func/step0_grt.odb]
 set mark_sdc [env_or ECO_MARK_SDC eco/poison_mark.sdc]
 set step     [file rootname [file tail $output]]
 file mkdir [file dirname $output]
@@ -359,6 +359,88 @@ dict for {inst done} $placed {
 if {$unplaced > 0} {
   error "eco_func: $unplaced new cells join no placed cell"
 }
+
+# ----------------------------------------------------------------------------
+# Fanout trees of the new loads
+# ----------------------------------------------------------------------------
+# A net with more than fanout_limit new loads (each bit of the write
+# buffer's read row reaches the mark multiplexers of all 64 rows) gets a
+# tree of buffers, each placed at the middle of at most fanout_group of
+# those loads, split by halves across the longer side of their box, and
+# level by level until the net itself keeps no more than fanout_limit new
+# loads. Left to the slew repair, such a net became a chain: 19 buffers in
+# series, 470 ps of the 1,002 ps from the read row's register to
+# u_wbuf.mark_read[2]_reg, which missed setup by 125.3 ps after the
+# repair on global-route wires (run r31c). The scan-enable net is left to
+# the slew repair, which buffers it (run r31b), and clock nets to the
+# clock steps below.
+set fanout_limit  24
+set fanout_group  12
+set fanout_buffer BUFx12f_ASAP7_75t_SL
+
+proc split_loads {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [split_loads [lrange $sorted $half end] $size]]
+}
+
+proc new_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $::placed [$iterm getInst]]} {
+      lassign [inst_center [$iterm getInst]] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  return $loads
+}
+
+set fanout_nets 0
+set fanout_buffers 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || $net eq $scan_en} {
+    continue
+  }
+  if {[llength [new_loads $net]] <= $fanout_limit} {
+    continue
+  }
+  incr fanout_nets
+  set loads [new_loads $net]
+  while {[llength $loads] > $fanout_limit} {
+    foreach group [split_loads $loads $fanout_group] {
+      incr fanout_buffers
+      set buffer [odb::dbInst_create $block [$db findMaster $fanout_buffer] eco_fanout$fanout_buffers]
+      set out [odb::dbNet_create $block eco_fanout_net$fanout_buffers]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      set xs {}
+      set ys {}
+      foreach load $group {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $out
+        lappend xs $x
+        lappend ys $y
+      }
+      $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                          [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      $buffer setPlacementStatus PLACED
+      dict set placed $buffer 1
+      lappend new_insts $buffer
+    }
+    set loads [new_loads $net]
+  }
+}
+puts "FIGURE eco_func_fanout_nets $fanout_nets"
+puts "FIGURE eco_func_fanout_buffers $fanout_buffers"
 
 # The new loads on released nets (the write buffer's read row drives the
 # 64:1 mark multiplexers) are buffered before legalization. The new nets
@@ -884,17 +966,18 @@ estimate_parasitics -global_routing
 report_eco_timing global_route_repaired
 puts "FIGURE eco_func_global_route_repair_seconds [expr {[clock seconds] - $repair_start}]"
 
-# The kept clock nets lose the guides that the global route gave them
-set lost 0
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay max -format full -digits 1 -fields {cap slew fanout}
+
+# A kept clock net whose sink the repair resized and legalization moved
+# lost its wire in the incremental global route, which routed it again.
+set rerouted_clock 0
 foreach net $kept_clock_nets {
-  $net clearGuides
   if {[$net getWire] eq "NULL"} {
-    incr lost
+    incr rerouted_clock
   }
 }
-if {$lost > 0} {
-  error "eco_func: $lost kept clock nets lost their wires"
-}
+puts "FIGURE eco_func_clock_nets_rerouted [expr {[dict size $clock_nets_before] - [llength $kept_clock_nets] + $rerouted_clock}]"
 
 set new_cells 0
 foreach inst [$block getInsts] {
@@ -914,16 +997,7 @@ dict for {name cell} $cells_before {
 close $removed_file
 puts "FIGURE eco_func_cells_removed_routed $removed_cells"
 
-set route_start [clock seconds]
-set drc_report $report_dir/eco_drc_$step.rpt
-file delete $drc_report
-set_thread_count [env_or ROUTE_THREADS 8]
-detailed_route \
-  -output_drc $drc_report \
-  -droute_end_iter 64 \
-  -verbose 1
-puts "FIGURE eco_func_route_seconds [expr {[clock seconds] - $route_start}]"
-
-# Markers stop the step with exit code 4 and its database in
-# step0_patch_failed.odb, which eco_func_mend.tcl routes again around them.
-finish_patch_step $drc_report $output
+# The database goes to the route step (eco_func_route.tcl) with the
+# guides of the global route.
+write_db $output
+puts "FIGURE eco_func_grt_seconds [expr {[clock seconds] - $stage_start}]"

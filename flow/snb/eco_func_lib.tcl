@@ -113,3 +113,33 @@ proc finish_patch_step {drc_report output} {
   report_eco_timing after
   puts "FIGURE eco_func_seconds [expr {[clock seconds] - $stage_start}]"
 }
+
+# A net made anew with the same name, type, rule and pins. Inside an
+# incremental global route this marks it for routing.
+proc remake_net {net} {
+  set block  [ord::get_db_block]
+  set name   [$net getName]
+  set type   [$net getSigType]
+  set rule   [$net getNonDefaultRule]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+  return $net
+}

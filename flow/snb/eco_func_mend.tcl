@@ -43,28 +43,7 @@ foreach name $names {
   if {$net eq "NULL" || [$net isSpecial]} {
     error "eco_func_mend: marker net $name is not a signal net of the database"
   }
-  set type   [$net getSigType]
-  set rule   [$net getNonDefaultRule]
-  set iterms [$net getITerms]
-  set bterms [$net getBTerms]
-  foreach iterm $iterms {
-    $iterm disconnect
-  }
-  foreach bterm $bterms {
-    $bterm disconnect
-  }
-  odb::dbNet_destroy $net
-  set net [odb::dbNet_create $block $name]
-  $net setSigType $type
-  if {$rule ne "NULL"} {
-    $net setNonDefaultRule $rule
-  }
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  foreach bterm $bterms {
-    $bterm connect $net
-  }
+  remake_net $net
   puts "eco_func_mend: $name made anew"
   incr remade
 }
