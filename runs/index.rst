@@ -23,7 +23,10 @@ replaced machine; r30a to r30c are the next attempts, r30a with slack before
 repair and r30b after the repair of its patch step, both on placement
 parasitics, and r30b's DRC column counts markers at 90% of its first
 detailed-route pass. r30c gives the patch step's slack on extracted wires
-with the released constraints, before the timing steps.
+with the released constraints, before the timing steps. r31a to r31d run
+the patch step again on r30's build, with the mark crossing's bound and
+SS and FF loaded; their slack and hold are on global-route wires (GR)
+after the repair there, and r31a's before it.
 
 ========  =================  ============  ===========  =========  ======  ========  ======  ===============  ===================================
 Run       RTL commit         Stage         WNS (ps)     TNS (ns)   Hold    Overflow  DRC     Cells / insts    Record
@@ -66,6 +69,10 @@ r30       d1806a0 rebuild    ECO stage     +12.8        n/a        +4.2    n/a  
 r30a      ECO patch, padded  patch, stop   -525.9 est   -63.76     n/a     0 unguid  n/a     +4,612 -943      r30_eco.rst
 r30b      r30a + repair      patch, stop   -48.9 est    -0.56      +8.4    0 unguid  9,856   +5,306 -943      r30_eco.rst
 r30c      r30b, full route   patch, mend   -1127.5      -42.57     -4.5    0         0       +5,306 -943      r30_eco.rst
+r31a      98d077b            patch, stop   -182.2 (GR)  -3.34      -2.2    0         n/a     +5,320 -943      r31_eco.rst
+r31b      r31a + scan_en     patch, check  -126.0 (GR)  -0.27      +14.0   0         n/a     +6,131 -943      r31_eco.rst
+r31c      r31b, split step   patch, stop   -125.3 (GR)  -0.27      +14.0   0         n/a     +6,131 -943      r31_eco.rst
+r31d      4a9c668            patch, route  -5.4 (GR)    -0.01      +14.0   0         (run)   +6,326 -943      r31_eco.rst
 ========  =================  ============  ===========  =========  ======  ========  ======  ===============  ===================================
 
 Stage times are given below in seconds of wall clock. r19 and r20 ran
