@@ -62,17 +62,26 @@ The ECO stage runs on the released final database in four steps.
    fan-in cone from the new netlist, in which a net whose values equal
    those of a database net, or their inverse, is taken from the database.
 2. ``flow/snb/eco_func.tcl`` applies the list to the released database,
-   sweeps the gates left without a load, buffers the new loads, places the
-   new cells with every start cell of unchanged size locked, joins each new
-   flop to a nearby leaf net of its domain's tree that reaches its sinks at
-   least 4 ps before the domain's latest register, stitches it into the
-   shortest chain near it, repairs slew and setup on placement estimates
-   at SS in high mode (start cells that the repair resizes may move; the
-   others stay locked), and routes the whole design again, globally and in
-   detail, with the released route's settings. Router markers left at the
-   end stop it with exit code 4; ``flow/snb/eco_func_mend.tcl`` then makes
-   each net named in a marker anew, routes it with the timing ECO's pass
-   schedule, and writes the step's database, views and SPEF.
+   sweeps the gates left without a load, gives each net with more than 24
+   new loads a tree of buffers placed among those loads, buffers the
+   other new loads, places the new cells with every start cell of
+   unchanged size locked, joins each new flop to a nearby leaf net of its
+   domain's tree that reaches its sinks at least 4 ps before the domain's
+   latest register, and stitches it into the shortest chain near it. It
+   then reads the mark crossing's bound (``poison_mark.sdc``) and, with SS
+   and FF loaded in high mode, repairs slew and setup on placement
+   estimates (start cells that the repair resizes may move; the others
+   stay locked; the case analysis of scan_en and scan_mode is lifted for
+   the slew repair so that the new scan enables are buffered), destroys
+   every signal wire except those of the clock nets that the patch left
+   alone, routes the design globally with the released route's settings,
+   and repairs slew, setup and hold again on global-route wires. It writes
+   ``step0_grt.odb``. ``flow/snb/eco_func_route.tcl`` routes that database
+   in detail with the router's own schedule, the kept clock nets held as
+   routed. Router markers left at the end stop it with exit code 4;
+   ``flow/snb/eco_func_mend.tcl`` then makes each net named in a marker
+   anew, routes it with the timing ECO's pass schedule, and writes the
+   step's database, views and SPEF.
    ``make eco-except`` lists the start cells that the ECO removed, or
    resized and moved, for the frozen check's ``except`` list
    (``flow/snb/eco_changed_cells.tcl``, ``flow/frozen_except.py``).
@@ -88,10 +97,15 @@ Status
 The patched RTL, testbench and model pass the ECO configuration's lock,
 design, bench, coverage and mutant checks (``errors`` with
 ``+double_upset`` among the 12 runs; run again on this machine for run
-r30). The stage was run on two rebuilds of release 1.2 (``runs/r29_eco.rst``,
-``runs/r30_eco.rst``) in five attempts. The incremental route of the new
-and changed nets did not converge within a session (r29a, r30b); the full
-route of r30c ended with one marker, which its mend routes again. At the
-commit that carries this text no ECO database had passed the timing steps,
-so the ECO configuration has no sign-off run, its ``[frozen]`` table has no
+r30). The stage was run on two rebuilds of release 1.2 in nine attempts
+(``runs/r29_eco.rst``, ``runs/r30_eco.rst``, ``runs/r31_eco.rst``). The
+incremental route of the new and changed nets did not converge within a
+session (r29a, r30b). The full route of r30c converged but moved the clock
+trees (265 hold misses at FF), and its repairs had not read the mark
+crossing's bound. The patch step of r31d, with that bound, the clock wires
+kept and the repair on global-route wires, ends at -5.4 ps of setup and
++14.0 ps of hold on global-route wires; its detailed route converges slowly
+with the clock wires held (``runs/r31_eco.rst``). At the commit that
+carries this text no ECO database had passed the timing steps, so the ECO
+configuration has no sign-off run, its ``[frozen]`` table has no
 ``except`` list yet, and release 1.2 stays the hand-off.

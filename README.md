@@ -38,13 +38,17 @@ the ECO configuration's lock, design and bench checks (`errors` with
 mutants (99.82% of lines, 28 of 30 and 19 of 20 mutants), and its review
 is rows 25 to 28 of `doc/design_review.rst`. The ECO stage on the
 released database (`make eco-func`) has been run on two rebuilds of
-release 1.2 in five attempts (runs r29 and r30, `runs/r29_eco.rst` and
-`runs/r30_eco.rst`). The incremental route of the new and changed nets did
-not converge within a session; routing the whole patched design again
-(r30c) left one marker, which the patch step's mend routes again. At the
-commit that carries this paragraph no ECO database had passed the timing
-steps, so the ECO configuration has no sign-off run and no figure of
-section 2 comes from it.
+release 1.2 in nine attempts (runs r29 to r31, `runs/r29_eco.rst`,
+`runs/r30_eco.rst`, `runs/r31_eco.rst`). The incremental route of the new
+and changed nets did not converge within a session; routing the whole
+patched design again (r30c) converged but moved the clock trees, and its
+repairs had not read the mark crossing's bound. With that bound, the
+released clock wires kept and a repair on global-route wires, the patch
+step of r31d ends at -5.4 ps of setup and +14.0 ps of hold on global-route
+wires (one endpoint under zero); its detailed route with the clock wires
+held converges slowly. At the commit that carries this paragraph no ECO
+database had passed the timing steps, so the ECO configuration has no
+sign-off run and no figure of section 2 comes from it.
 
 Release 1.2 is commit d1806a0. The figures of the release come from run
 r27 (runs/r27_release.rst), one `make SYNTH_THREADS=4 FLOW_THREADS=6
@@ -214,7 +218,7 @@ pessimistic by the 3 mW a register file that it adds.
   poisoned read-buffer word with its DataCheck bits inverted. The ECO
   configuration `signoff/snb_eco.toml` runs the test in its bench, and the
   patched RTL passes it there; no ECO database has yet passed the timing
-  steps of the stage (see `eco/README.rst` and `runs/r30_eco.rst`).
+  steps of the stage (see `eco/README.rst` and `runs/r31_eco.rst`).
 - The `mesh_clk` skew meets 80 ps with 3.0 ps to spare at SS (77.0 ps in
   r27). The ECO trim holds a 2 ps guard, and the routes of later ECO steps
   took 0.9 ps of it on the r23 database (r26), so a larger ECO may need a
@@ -345,7 +349,7 @@ The targets are listed below. `make` alone runs `make place`.
 | `make clock_report` | Insertion and skew per domain from the final database, every mode at SS and FF |
 | `make signoff` | Builds release 1.2 from synthesis to GDS and the functional ECO on it (`build/snb/eco_func/final`), runs `signoff run signoff/snb.toml --record` into `build/signoff_full` and `signoff run signoff/snb_eco.toml --record` into `build/signoff_eco`, which write their figures to `runs/signoff.csv`, then the own checks on the ECO database; fails if any of them fails |
 | `make eco-src`, `eco-bench`, `eco-ci` | The ECO's copy of `rtl/`, `tb/` and `model/` with `eco/poison_mark.patch` applied, in `build/eco/src`; its function checks (lock, design, bench, coverage, mutants), and the first three alone, which CI runs |
-| `make eco-synth`, `eco-patch`, `eco-func`, `eco-gds` | Synthesis of the patched RTL, the patch list against the released netlist (`flow/eco_patch.py`), the patch of the released database with its routing (`flow/snb/eco_func.tcl`) and the timing steps of `flow/snb/eco.tcl` (`ECO_FUNC_STEPS`), then the GDS, all in `build/snb/eco_func` |
+| `make eco-synth`, `eco-patch`, `eco-func`, `eco-gds` | Synthesis of the patched RTL, the patch list against the released netlist (`flow/eco_patch.py`), the patch of the released database with its global route and repair (`flow/snb/eco_func.tcl`), its detailed route (`flow/snb/eco_func_route.tcl`, with `eco_func_mend.tcl` for markers left) and the timing steps of `flow/snb/eco.tcl` (`ECO_FUNC_STEPS`), then the GDS, all in `build/snb/eco_func` |
 | `make eco-signoff`, `eco-own`, `eco-views` | The sign-off run of the ECO configuration, the own checks on the ECO database with its chain report, and its hand-off views, read back, in `build/snb/eco_func/views` |
 | `make eco-except`, `eco-except-write` | The start cells that the ECO removed, or resized and moved (`flow/snb/eco_changed_cells.tcl`, which stops on a start cell moved with its own master), compared with the `except` list of `signoff/snb_eco.toml`, or written into it (`flow/frozen_except.py`) |
 | `make own` | The own checks alone: scan shift, clock tree report, SLVT share, utilization of the L and clock mux with routed delays on `build/snb/final`, and the four-state reset simulation of the RTL |
