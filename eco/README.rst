@@ -104,8 +104,10 @@ session (r29a, r30b). The full route of r30c converged but moved the clock
 trees (265 hold misses at FF), and its repairs had not read the mark
 crossing's bound. The patch step of r31d, with that bound, the clock wires
 kept and the repair on global-route wires, ends at -5.4 ps of setup and
-+14.0 ps of hold on global-route wires; its detailed route converges slowly
-with the clock wires held (``runs/r31_eco.rst``). At the commit that
++14.0 ps of hold on global-route wires; its detailed route with the clock
+wires held took 163 minutes and left 7 markers, and the mend stopped on a
+pin without access point (DRT-1231), so r31 left no routed ECO database
+(``runs/r31_eco.rst``). At the commit that
 carries this text no ECO database had passed the timing steps, so the ECO
 configuration has no sign-off run, its ``[frozen]`` table has no
 ``except`` list yet, and release 1.2 stays the hand-off.

@@ -72,7 +72,7 @@ r30c      r30b, full route   patch, mend   -1127.5      -42.57     -4.5    0    
 r31a      98d077b            patch, stop   -182.2 (GR)  -3.34      -2.2    0         n/a     +5,320 -943      r31_eco.rst
 r31b      r31a + scan_en     patch, check  -126.0 (GR)  -0.27      +14.0   0         n/a     +6,131 -943      r31_eco.rst
 r31c      r31b, split step   patch, stop   -125.3 (GR)  -0.27      +14.0   0         n/a     +6,131 -943      r31_eco.rst
-r31d      4a9c668            patch, route  -5.4 (GR)    -0.01      +14.0   0         (run)   +6,326 -943      r31_eco.rst
+r31d      4a9c668            patch, mend   -5.4 (GR)    -0.01      +14.0   0         7       +6,326 -943      r31_eco.rst
 ========  =================  ============  ===========  =========  ======  ========  ======  ===============  ===================================
 
 Stage times are given below in seconds of wall clock. r19 and r20 ran

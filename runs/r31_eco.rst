@@ -203,3 +203,49 @@ one of the 6,666 new, resized or moved cells, since the new and repair
 cells lie all over the core: holding only the clock wires that run clear
 of changed cells would keep 37 nets, and route the rest again as r30c
 did.
+
+r31d's route and mend
+^^^^^^^^^^^^^^^^^^^^^
+
+The route ran its 64 iterations in 9,766 s (peak 35.1 GB at twelve
+threads). Markers by iteration after the eleventh: 496, 346, 226, 160,
+78, 71, 98, 44, 44, 44, 22, 22, 21, 21, 41, 13, 13, 12 (four times), 11,
+6 (seven times), 48, and 7 for the last 15 iterations. It printed::
+
+    FIGURE eco_func_clock_nets_kept_wires 743
+    FIGURE eco_func_unguided_nets 46
+    FIGURE eco_func_route_seconds 9766
+    FIGURE eco_func_router_violations 7
+    FIGURE eco_func_unrouted_nets 0
+
+and wrote ``step0_patch_failed.odb``. The mend made the three signal
+nets named in the seven markers anew (``axi_awaddr[34]``,
+``axi_awaddr[39]`` and the mem_clk root net ``clknet_0_mem_clock``) and
+stopped three minutes into its first pass with DRT-1231: the pin
+``u_mesh_ctrl.u_req_decode.rd_hold_index[40]_reg/SE``, on a net that the
+mend did not touch, had no access point. The released timing ECO meets
+this case by routing that pin's net again in a second session (exit code
+3); the mend step has no such retry yet. So r31d left no routed ECO
+database: there is no extraction, no timing on extracted wires, no clock
+figure and no timing step on it.
+
+What the runs show
+------------------
+
+- Read with the mark crossing's bound, with the new scan enables
+  buffered and with fanout trees for the new loads, the patch step closes
+  on global-route wires to -5.4 ps of setup (one endpoint) and +14.0 ps
+  of hold at FF, with no slew violation (r31d). The mark multiplexer is no
+  longer the worst path there.
+- Holding the released clock wires slows the detailed route from 58
+  minutes (r30c, every wire new) to 163 minutes, and it ends with 7
+  markers; 706 of the 743 held clock nets run within 0.2 um of a changed
+  cell on M1 to M3. The global router also gives those nets no route, so
+  the repairs on global-route wires did not see their wires.
+- The mend needs the DRT-1231 retry of the released timing ECO.
+- Not run: the timing steps, GDS, the except list, any sign-off run of
+  ``signoff/snb_eco.toml``, own checks and views on an ECO database, and
+  ``make signoff`` from a clean checkout with the ECO stage as it now
+  stands. The cells added on global-route wires are 6,326 and the cells
+  removed 943, against the goals of at most 7,000 and 2,000 set during
+  r31.

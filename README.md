@@ -46,7 +46,8 @@ repairs had not read the mark crossing's bound. With that bound, the
 released clock wires kept and a repair on global-route wires, the patch
 step of r31d ends at -5.4 ps of setup and +14.0 ps of hold on global-route
 wires (one endpoint under zero); its detailed route with the clock wires
-held converges slowly. At the commit that carries this paragraph no ECO
+held took 163 minutes and left 7 markers, and its mend stopped on a pin
+without access point (DRT-1231), so r31 left no routed ECO database. At the commit that carries this paragraph no ECO
 database had passed the timing steps, so the ECO configuration has no
 sign-off run and no figure of section 2 comes from it.
 
