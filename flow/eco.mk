@@ -95,7 +95,11 @@ $(ECO_BUILD)/patch.txt: $(BACK_FINAL)/snb.odb $(ECO_SYNTH_DIR)/snb.v flow/eco_pa
 # global route and its repair (step0_grt.odb); eco_func_route.tcl routes
 # that database in detail. Router markers after that route stop it with
 # exit code 4, and eco_func_mend.tcl routes the nets that they name again
-# and finishes it.
+# and finishes it. A mend that is stopped by DRT-1231 exits with code 3 and
+# runs again on the same input with the pin's net in its again file; one
+# that ends with markers of its own exits with code 4, writes its database
+# in place of its input, and runs again with its own marker report. Eight
+# sessions in all at most.
 $(ECO_BUILD)/step0_grt.odb: $(ECO_BUILD)/patch.txt flow/snb/eco_func.tcl flow/snb/eco_func_lib.tcl \
     flow/snb/taps.tcl eco/poison_mark.sdc $(BACK_SETUP) $(BACK_SDC)
 	mkdir -p $(ECO_LOGS)
@@ -117,11 +121,20 @@ $(ECO_BUILD)/step0_patch.odb: $(ECO_BUILD)/step0_grt.odb flow/snb/eco_func_route
 	status=$$?; \
 	grep -h '^FIGURE' $$log; \
 	if [ $$status -eq 4 ]; then \
-	  log=$(ECO_LOGS)/patch_mend.log; \
-	  STAGE_IN=$(ECO_BUILD)/step0_patch_failed.odb STAGE_OUT=$@ \
-	    $(eco_router) flow/snb/eco_func_mend.tcl > $$log 2>&1; \
-	  status=$$?; \
-	  grep -h '^FIGURE' $$log; \
+	  drc_in=$(SNB_BUILD)/reports/eco_drc_step0_patch.rpt; \
+	  rm -f $(ECO_BUILD)/step0_patch_mend.again; \
+	  for attempt in 1 2 3 4 5 6 7 8; do \
+	    log=$(ECO_LOGS)/patch_mend_$$attempt.log; \
+	    STAGE_IN=$(ECO_BUILD)/step0_patch_failed.odb STAGE_OUT=$@ DRC_IN=$$drc_in \
+	    AGAIN_FILE=$(ECO_BUILD)/step0_patch_mend.again \
+	      $(eco_router) flow/snb/eco_func_mend.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep -h '^FIGURE' $$log; \
+	    if [ $$status -eq 4 ]; then \
+	      drc_in=$(ECO_BUILD)/step0_patch_mend_in.rpt; \
+	      cp $(SNB_BUILD)/reports/eco_drc_step0_patch_mend.rpt $$drc_in; \
+	    elif [ $$status -ne 3 ]; then break; fi; \
+	  done; \
 	fi; \
 	if [ $$status -ne 0 ]; then echo "eco_func failed, see $$log"; exit 1; fi
 
