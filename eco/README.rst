@@ -80,8 +80,13 @@ The ECO stage runs on the released final database in four steps.
    in detail with the router's own schedule, the kept clock nets held as
    routed. Router markers left at the end stop it with exit code 4;
    ``flow/snb/eco_func_mend.tcl`` then makes each net named in a marker
-   anew, routes it with the timing ECO's pass schedule, and writes the
-   step's database, views and SPEF.
+   anew (a supply net in a marker stays as it is), routes it with the
+   timing ECO's pass schedule, and writes the step's database, views and
+   SPEF. A pin without access point (DRT-1231) ends a mend session with
+   exit code 3 and its net in the again file, made anew in the next
+   session; a mend that leaves markers of its own writes its database in
+   place of its input (exit code 4) and runs again on its own marker
+   report, eight sessions in all at most (``flow/eco.mk``).
    ``make eco-except`` lists the start cells that the ECO removed, or
    resized and moved, for the frozen check's ``except`` list
    (``flow/snb/eco_changed_cells.tcl``, ``flow/frozen_except.py``).
@@ -97,17 +102,20 @@ Status
 The patched RTL, testbench and model pass the ECO configuration's lock,
 design, bench, coverage and mutant checks (``errors`` with
 ``+double_upset`` among the 12 runs; run again on this machine for run
-r30). The stage was run on two rebuilds of release 1.2 in nine attempts
-(``runs/r29_eco.rst``, ``runs/r30_eco.rst``, ``runs/r31_eco.rst``). The
-incremental route of the new and changed nets did not converge within a
-session (r29a, r30b). The full route of r30c converged but moved the clock
-trees (265 hold misses at FF), and its repairs had not read the mark
-crossing's bound. The patch step of r31d, with that bound, the clock wires
-kept and the repair on global-route wires, ends at -5.4 ps of setup and
-+14.0 ps of hold on global-route wires; its detailed route with the clock
-wires held took 163 minutes and left 7 markers, and the mend stopped on a
-pin without access point (DRT-1231), so r31 left no routed ECO database
-(``runs/r31_eco.rst``). At the commit that
-carries this text no ECO database had passed the timing steps, so the ECO
+r30). The stage was run on two rebuilds of release 1.2 (``runs/r29_eco.rst``
+to ``runs/r32_eco.rst``). The incremental route of the new and changed
+nets did not converge within a session (r29a, r30b). The full route of
+r30c converged but moved the clock trees (265 hold misses at FF), and its
+repairs had not read the mark crossing's bound. The patch step of r31d,
+with that bound, the clock wires kept and the repair on global-route
+wires, ends at -5.4 ps of setup and +14.0 ps of hold on global-route
+wires; its detailed route with the clock wires held took 163 minutes and
+left 7 markers. In r32 the mend with the DRT-1231 retry routed it to no
+marker in five sessions; on extracted wires it misses setup by 221.3 ps
+(mark crossing) and hold by 6.9 ps at FF. The first timing step repairs
+setup to +10.1 ps, and its route took two attempts of 45 and 70 minutes
+that each ended with markers on nets without guides; its third attempt
+was running at the commit that carries this text. So no ECO database had
+passed the timing steps there, the ECO
 configuration has no sign-off run, its ``[frozen]`` table has no
 ``except`` list yet, and release 1.2 stays the hand-off.

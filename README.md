@@ -38,18 +38,23 @@ the ECO configuration's lock, design and bench checks (`errors` with
 mutants (99.82% of lines, 28 of 30 and 19 of 20 mutants), and its review
 is rows 25 to 28 of `doc/design_review.rst`. The ECO stage on the
 released database (`make eco-func`) has been run on two rebuilds of
-release 1.2 in nine attempts (runs r29 to r31, `runs/r29_eco.rst`,
-`runs/r30_eco.rst`, `runs/r31_eco.rst`). The incremental route of the new
-and changed nets did not converge within a session; routing the whole
-patched design again (r30c) converged but moved the clock trees, and its
-repairs had not read the mark crossing's bound. With that bound, the
-released clock wires kept and a repair on global-route wires, the patch
-step of r31d ends at -5.4 ps of setup and +14.0 ps of hold on global-route
-wires (one endpoint under zero); its detailed route with the clock wires
-held took 163 minutes and left 7 markers, and its mend stopped on a pin
-without access point (DRT-1231), so r31 left no routed ECO database. At the commit that carries this paragraph no ECO
-database had passed the timing steps, so the ECO configuration has no
-sign-off run and no figure of section 2 comes from it.
+release 1.2 (runs r29 to r32, `runs/r29_eco.rst` to `runs/r32_eco.rst`).
+The patch step of r31d (the mark crossing's bound read, the released
+clock wires kept, repair on global-route wires) ended at -5.4 ps of setup
+on global-route wires; its detailed route took 163 minutes and left 7
+markers. In r32 the mend, now with a retry for pins without access point
+(DRT-1231), routed that database to no marker in five sessions. On its
+extracted wires setup misses by up to 221.3 ps on the mark crossing's
+bound and hold by 6.9 ps at FF. The first timing step repairs setup to
++10.1 ps before its route, but each of its routes took 45 to 70 minutes
+and ended with markers on nets without guides, so it runs again. At the
+commit that carries this paragraph no ECO database had passed the timing
+steps, so the ECO configuration has no sign-off run and no figure of
+section 2 comes from it. The ECO stage as it stands takes more than six
+hours after the release is built, so `make signoff` of both
+configurations from a clean checkout does not fit in one session (open;
+run r33 measured the release's stages up to the global route, then was
+stopped).
 
 Release 1.2 is commit d1806a0. The figures of the release come from run
 r27 (runs/r27_release.rst), one `make SYNTH_THREADS=4 FLOW_THREADS=6
@@ -219,7 +224,7 @@ pessimistic by the 3 mW a register file that it adds.
   poisoned read-buffer word with its DataCheck bits inverted. The ECO
   configuration `signoff/snb_eco.toml` runs the test in its bench, and the
   patched RTL passes it there; no ECO database has yet passed the timing
-  steps of the stage (see `eco/README.rst` and `runs/r31_eco.rst`).
+  steps of the stage (see `eco/README.rst` and `runs/r32_eco.rst`).
 - The `mesh_clk` skew meets 80 ps with 3.0 ps to spare at SS (77.0 ps in
   r27). The ECO trim holds a 2 ps guard, and the routes of later ECO steps
   took 0.9 ps of it on the r23 database (r26), so a larger ECO may need a
