@@ -113,9 +113,9 @@ wires; its detailed route with the clock wires held took 163 minutes and
 left 7 markers. In r32 the mend with the DRT-1231 retry routed it to no
 marker in five sessions; on extracted wires it misses setup by 221.3 ps
 (mark crossing) and hold by 6.9 ps at FF. The first timing step repairs
-setup to +10.1 ps, and its route took two attempts of 45 and 70 minutes
-that each ended with markers on nets without guides; its third attempt
-was running at the commit that carries this text. So no ECO database had
-passed the timing steps there, the ECO
+setup to +10.1 ps, but its route did not converge in three attempts of
+45 to 70 minutes (99, 43 and 109 markers, crowded around the patch logic
+in one 40 um square), so the step failed. So no ECO database has
+passed the timing steps, the ECO
 configuration has no sign-off run, its ``[frozen]`` table has no
 ``except`` list yet, and release 1.2 stays the hand-off.

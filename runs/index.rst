@@ -29,8 +29,8 @@ SS and FF loaded; their slack and hold are on global-route wires (GR)
 after the repair there, and r31a's before it. r32a and r32b mend r31d's
 routed database; r32b's slack and hold are on its extracted wires with SS
 and FF loaded in high mode. r32c is the first timing step on it: slack
-after its repair and before its route, markers after its second route
-attempt. r33 is a clean clone of cae5fdc, stopped before its detailed
+after its repair and before its route, markers after its third and last
+route attempt. r33 is a clean clone of cae5fdc, stopped before its detailed
 route.
 
 ========  =================  ============  ===========  =========  ======  ========  ======  ===============  ===================================
@@ -80,7 +80,7 @@ r31c      r31b, split step   patch, stop   -125.3 (GR)  -0.27      +14.0   0    
 r31d      4a9c668            patch, mend   -5.4 (GR)    -0.01      +14.0   0         7       +6,326 -943      r31_eco.rst
 r32a      cae5fdc (r31d db)  mend          n/a          n/a        n/a     n/a       46      +6,326 -943      r32_eco.rst
 r32b      cae5fdc (r32a db)  mend          -221.3       -13.39     -6.9    n/a       0       +6,326 -943      r32_eco.rst
-r32c      cae5fdc (r32b db)  ECO step 1    +10.1 pre    0.00 pre   +20.6   n/a       43      +45 new cells    r32_eco.rst
+r32c      cae5fdc (r32b db)  ECO step 1    +10.1 pre    0.00 pre   +20.6   n/a       109     +45 new cells    r32_eco.rst
 r33       cae5fdc clean      global route  n/a          n/a        n/a     n/a       n/a     n/a              r32_eco.rst
 ========  =================  ============  ===========  =========  ======  ========  ======  ===============  ===================================
 

@@ -118,8 +118,23 @@ the whole die. Attempt 2 was killed by the kernel for want of memory
 (see r33 below) and run again at twelve threads: 4,957, 3,478, 976, 534,
 373, 306, 258, 187, 140, 121, 96, 68, 68, 68, 43, in 4,197 s (its first
 pass took 33 minutes at twelve threads against 18 at eight), and 18
-more nets went to the reroute file. Attempt 3, at eight threads, was
-running when this record was written.
+more nets went to the reroute file. Attempt 3, at eight threads:
+5,270, 3,868, 1,186, 690, 509, 344, 269, 234, 197, 171, 144, 143, 136,
+114, 109, in 3,718 s, and 48 more nets to the reroute file (119 in all).
+That was the recipe's last attempt, so step 1 failed and steps 2 and 3
+(high at FF, shift at FF) did not run.
+
+Attempt 3's 109 markers are 40 shorts, 36 end-of-line keep-outs, 14 cut
+spacings, 10 end-of-line spacings and 9 metal spacings, on M2 (41), M3
+and M4 (23 each) and above. They lie on the patch's own nets
+(``eco_n71739`` 13, ``eco_fanout_net8`` 12, ``eco_n72065`` 9, other
+fanout-tree and patch nets) and 104 of them in one area of about 40 by
+40 um (x 40 to 80 um, y 100 to 140 um), where the router could not clear
+them in three attempts: the markers moved between the same nets from one
+attempt to the next (99, 43, 109) instead of going away. The cause to
+look at next is the routing demand of the patch logic in that area (its
+placement density and the global route's congestion there), not the
+router's schedule.
 
 A clock probe of ``step0_patch.odb`` before the steps
 (``scripts/clock_report.tcl``, high mode) gave mesh_clk skew 80.8 ps at
@@ -163,8 +178,9 @@ What the runs show
   221.3 ps on the mark crossing's bound and 123.0 ps on mesh_clk, against
   -5.4 ps on global-route wires; the first timing step repairs that to
   +10.1 ps before its route.
-- Each timing step's route takes 45 to 70 minutes, with retries for nets
-  without guides. With the patch step's route (163 minutes in r31d), the
+- The first timing step's route did not converge in the recipe's three
+  attempts (45 to 70 minutes each; 99, 43 and 109 markers), all of them
+  crowded around the patch logic in one 40 um square. With the patch step's route (163 minutes in r31d), the
   mend and three timing steps, the ECO stage alone takes more than six
   hours, so ``make signoff`` of both configurations from a clean checkout
   does not fit in one session as the flow stands.

@@ -46,8 +46,9 @@ markers. In r32 the mend, now with a retry for pins without access point
 (DRT-1231), routed that database to no marker in five sessions. On its
 extracted wires setup misses by up to 221.3 ps on the mark crossing's
 bound and hold by 6.9 ps at FF. The first timing step repairs setup to
-+10.1 ps before its route, but each of its routes took 45 to 70 minutes
-and ended with markers on nets without guides, so it runs again. At the
++10.1 ps before its route, but its route did not converge in three
+attempts of 45 to 70 minutes (99, 43 and 109 markers, crowded around the
+patch logic in one 40 um square), so step 1 failed. At the
 commit that carries this paragraph no ECO database had passed the timing
 steps, so the ECO configuration has no sign-off run and no figure of
 section 2 comes from it. The ECO stage as it stands takes more than six
