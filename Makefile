@@ -21,7 +21,6 @@ all: place
 include flow/synth.mk
 include flow/back.mk
 include flow/views.mk
-include flow/eco.mk
 
 NETLIST := $(SYNTH_DIR)/snb.v
 
@@ -131,14 +130,12 @@ clean:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The released database and the functional ECO on it are both built and
-# signed off, and the own checks judge the ECO database. Every step runs even
-# when one fails. The runs' figures go to runs/signoff.csv.
-signoff: $(BACK_FINAL)/snb.gds $(ECO_FINAL)/snb.gds $(ECO_SRC)/.applied
+# The database is built and signed off, then the own checks judge it. Both
+# steps run even when one fails. The run's figures go to runs/signoff.csv.
+signoff: $(BACK_FINAL)/snb.gds
 	status=0; \
 	signoff run signoff/snb.toml --record -j $(SIGNOFF_JOBS) --out build/signoff_full || status=1; \
-	signoff run signoff/snb_eco.toml --record -j $(SIGNOFF_JOBS) --out build/signoff_eco || status=1; \
-	$(MAKE) eco-own THREADS=$(THREADS) || status=1; \
+	$(MAKE) own THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # Own checks alone, on the final database as it stands

@@ -149,6 +149,14 @@ set completion_store [get_cells u_cmpl_fifo.*store*]
 set_max_delay 800 -ignore_clock_latency -from $completion_store -to [get_clocks mesh_clk]
 set_false_path -hold -from $completion_store -to [get_clocks mesh_clk]
 
+# A write-buffer row's poison marks are written on mesh_clk with the row, and
+# the mem side reads them only for a write request that has crossed the
+# request FIFO, whose write pointer passes a synchronizer after the row is
+# written, so their paths share the pointer's bound.
+set mark_store [get_cells u_wbuf.mark_store*]
+set_max_delay 800 -ignore_clock_latency -from $mark_store -to [get_clocks mem_clk]
+set_false_path -hold -from $mark_store -to [get_clocks mem_clk]
+
 # ----------------------------------------------------------------------------
 # Crossings inside the memory clock mux
 # ----------------------------------------------------------------------------

@@ -46,17 +46,18 @@ entry that says "not run yet" has no covering run so far.
                                                          write headers out of the arm        Sign-off ir on the routed r17 database
                                                                                              with the bump feed: 1.83% on VDD and 1.69%
                                                                                              on VSS: passed
-9    B latency counted from the request hides  medium    The requirement's 64 cycles are 32  Testbench run write_hold63 at AXI B latency
-     20 ns of the block's own time                       trackers times two cycles per       40, goal bench_write_cycles_per_line_hold63
-                                                         line, so its B latency is the time  at most 2.0 with a mean hold of at least 63
-                                                         a write holds its tracker, the      cycles: hold 63.67 cycles, 2.000 cycles per
-                                                         block's own time included           line, met with no margin. The run's first
-                                                         (specification section 8.2). The    stream, at AXI B latency 63 cycles, is a
-                                                         AXI B latency that full rate        characterization with no bar: 2.610
-                                                         leaves is measured as 40 mem_clk
-                                                         cycles at 1,066 MHz and 42 at 800
-                                                         MHz (integration notes, section
-                                                         5.2)
+9    B latency counted from the request hides  medium    B latency is the AXI B latency,     Testbench run write_hold63, goal
+     20 ns of the block's own time                       from the AW handshake to the B      bench_write_cycles_per_line_b63 at most 2.0:
+                                                         handshake. The block's own time     2.610 cycles per line at AXI B latency 63,
+                                                         and the requester's count in the    missed. Goal
+                                                         tracker hold, which 32 trackers at  bench_write_cycles_per_line_hold63 at most
+                                                         full rate bound to 64 cycles, so    2.0 with a mean hold of at least 63 cycles:
+                                                         full rate leaves an AXI B latency   hold 63.67 cycles, 2.000 cycles per line at
+                                                         of 40 mem_clk cycles at 1,066 MHz   AXI B latency 40, met with no margin
+                                                         and 42 at 800 MHz (integration
+                                                         notes, section 5.2). Full rate up
+                                                         to the requirement's 63 cycles is
+                                                         missed (specification section 8.2)
 10   Completion storage to the mesh side is    medium    0.8 ns max delay and no hold check  Sign-off early run (sdc, constrained,
      timed as synchronous                                on crossing paths, with reasons     exceptions) in every mode: passed. Whole
                                                                                              sign-off run on the routed r17 database:
@@ -111,73 +112,72 @@ entry that says "not run yet" has no covering run so far.
 23   One upset turns a poisoned word into      medium    Unused odd-weight syndrome as the   SEC-DED unit test, all 80 flips of a
      clean data when the mark inverts two                poison mark                         poisoned word: 53,152 passed, 0 failed
      check bits
-24   At 32 write trackers and a B latency of   medium    Same matter as row 9. Read as the   As row 9. The 63-cycle stream of testbench
-     63 cycles a line takes about 2.47 cycles            tracker hold, the bound is the one  run write_hold63: 2.610 cycles per line
-     against 2.0                                         that 32 trackers carry by Little's  against the 2.61 that the hold predicts, no
-                                                         law. An AXI B latency of 63 cycles  bar
-                                                         lies beyond the 40 that full rate
-                                                         allows at 1,066 MHz, and carrying
-                                                         it would need more DBIDs than
-                                                         trackers, an interface change that
-                                                         is not built (specification
-                                                         section 8.2)
+24   At 32 write trackers and a B latency of   medium    None. Same matter as row 9. At an   As row 9. The first stream of testbench run
+     63 cycles a line takes about 2.47 cycles            AXI B latency of 63 cycles each     write_hold63: 2.610 cycles per line against
+     against 2.0                                         write holds its tracker about 83.3  2.0, missed, as the hold predicts
+                                                         mesh_clk cycles, 32 times the
+                                                         cycles per line. Full rate would
+                                                         need more DBIDs than trackers, an
+                                                         interface change that is not built
+                                                         (specification section 8.2), so
+                                                         the bound is missed
 ===  ========================================  ========  ==================================  ============================================
 
-2 Review of the poison-mark ECO
-===============================
+2 Review of the poison mark
+===========================
 
-The functional ECO of specification section 4.6 adds a flop store and a
-crossing, so the change was reviewed as the specification was. One reviewer
-who had no part in it was given the requirements, the plan and the change
-(``eco/poison_mark.patch`` with section 4.6), worked the cases below through
-the RTL and in simulation, and reported only faults shown by a failing case.
+The poison flag of specification section 4.6 adds a flop store and a
+crossing, so it was reviewed as the specification was. One reviewer who had
+no part in it was given the requirements, the plan and the change (the RTL
+with section 4.6), worked the cases below through the RTL and in simulation,
+and reported only faults shown by a failing case.
 
 The cases worked were a reset of each domain alone in mid-traffic with a
 poisoned line held in each buffer, a write-buffer row reused at once after
 release, the stability of a row's marks while the memory side reads them,
-the read-return latency, the new flops on the clock trees and scan chains,
+the read-return latency, the flag flops on the clock trees and scan chains,
 and the rule itself. An exhaustive unit run of both buffers (words 0 and 3,
 clean and poisoned, with no upset, each of the 80 single upsets and each of
-the 3,160 pairs) passed all 25,928 cases on the changed RTL and failed 7,632
-on release 1.2. The resets, the row reuse and the mark stability showed no
+the 3,160 pairs) passed all 25,928 cases with the flag and failed 7,632
+without it. The resets, the row reuse and the mark stability showed no
 fault: a mark is always written and read with its row, and the shortest time
-from a row's last mark write to its read over the bench was 9.57 ns. The new
-read-buffer path is about 60 ps shorter than the syndrome decode at unit
-level, with no stage added. Clock and scan figures need the ECO database.
+from a row's last mark write to its read over the bench was 9.57 ns. The
+flag's read-buffer path is about 60 ps shorter than the syndrome decode at
+unit level, with no stage added. Clock and scan figures come from the
+sign-off of the release configuration.
 
 The findings are listed below.
 
 ===  ========================================  ========  ==================================  ============================================
 #    Failing case                              Severity  Fix                                 Covered by
 ===  ========================================  ========  ==================================  ============================================
-25   The path from ``mark_store`` (mesh_clk)   medium    The path takes the bound of the     Sign-off timing of the ECO configuration in
-     to ``mark_read`` (mem_clk) has no                   completion FIFO words: 800 ps max   high and low mode: not run yet
+25   The path from ``mark_store`` (mesh_clk)   medium    The path takes the bound of the     Sign-off timing of the release configuration
+     to ``mark_read`` (mem_clk) has no                   completion FIFO words: 800 ps max   in high and low mode
      exception, so it is timed as one cycle              delay without clock latency and no
      between unrelated clocks: -331.9 ps in              hold check, in
-     high mode and -83.9 ps in low mode at               ``eco/poison_mark.sdc`` after each
-     unit level. The crossing's reason named             functional mode's SDC. The marks
+     high mode and -83.9 ps in low mode at               ``snb_functional.sdc`` and in the
+     unit level. The crossing's reason named             sign-off crossing list. The marks
      the completion FIFO, where the request              are read only for a request that
      FIFO gates the read                                 has crossed the request FIFO. The
                                                          crossing's reason is corrected
-26   The ECO run never read the error          medium    The two-upset groups of the         Testbench run ``errors +double_upset``:
-     registers after the two-upset cases, so             ``errors`` run read CE_COUNT,       passed (406 requests). Each new counter
-     reverting the new CE or UE term of the              UE_COUNT and ERR_STATUS after each  term reverted in turn: the read buffer's
-     read buffer still passed                            group, for every word position and  CE and UE terms and the write buffer's UE
-                                                         upset pattern in both buffers       term fail the run. The write buffer's CE
-                                                                                             term reaches no output, since CE_COUNT
-                                                                                             counts read-buffer corrections only, so
-                                                                                             no test can see it
-27   An uncorrectable write word leaves with   medium    Interface section 5.2 states that   Testbench run ``errors +double_upset`` with
-     every strobe set, while interface                   such a word leaves with all eight   16 partial writes, one uncorrectable word
-     section 5.2 gives the flit's byte                   strobes set, and the reference      each: passed (427 requests). With the
-     enables and the reference model                     model of the ECO predicts them      released model the run fails (34 errors,
-     predicts them. A partial poisoned write                                                 strobes ``769968ff`` against ``76996801``)
-     with two upsets fails (strobes
-     ``3e5070ff`` against ``3e507029``).
-     Release 1.2 has the same conflict for a
-     clean word with two upsets
-28   Interface section 5.4 still gives the     low       Section 5.4 gives the outcome of    Document change
-     two-upset miss that the ECO removes                 one and two upsets in both buffers
-                                                         with the ECO, and the miss of
-                                                         release 1.2
+26   The two-upset run never read the error    medium    The two-upset groups of the         Testbench run ``errors``, two-upset groups:
+     registers after its cases, so reverting             ``errors`` run read CE_COUNT,       passed on the reviewed RTL (406 requests).
+     the flag's CE or UE term of the read                UE_COUNT and ERR_STATUS after each  Each counter term of the flag reverted in
+     buffer still passed                                 group, for every word position and  turn: the read buffer's CE and UE terms and
+                                                         upset pattern in both buffers       the write buffer's UE term fail the run. The
+                                                                                             write buffer's CE term reaches no output,
+                                                                                             since CE_COUNT counts read-buffer
+                                                                                             corrections only, so no test can see it
+27   An uncorrectable write word leaves with   medium    Interface section 5.2 states that   Testbench run ``errors`` with 16 partial
+     every strobe set, while interface                   such a word leaves with all eight   writes, one uncorrectable word each: passed
+     section 5.2 gives the flit's byte                   strobes set, and the reference      on the reviewed RTL (427 requests). With a
+     enables and the reference model                     model predicts them                 model that predicts the flit's BE the run
+     predicts them. A partial poisoned write                                                 fails (34 errors, strobes ``769968ff``
+     with two upsets fails (strobes                                                          against ``76996801``)
+     ``3e5070ff`` against ``3e507029``). A
+     clean word with two upsets has the same
+     conflict
+28   Interface section 5.4 gives a two-bit     low       Section 5.4 gives the outcome of    Document change
+     upset of a poisoned word as a miss,                 one and two upsets in both buffers
+     which the poison flag removes
 ===  ========================================  ========  ==================================  ============================================

@@ -139,6 +139,10 @@ and B are never held back by the block.
 5.2 Write response latency
 --------------------------
 
+The requirement asks for full write rate at 32 write trackers while the AXI
+B latency, from the AW handshake to the B handshake, stays under 64 cycles.
+The block misses that bound at high rate, as derived below.
+
 At 32 write trackers a write holds its tracker for at most 32 line intervals
 at full write rate (specification section 8.2). The line interval is 2 ns at
 1,066 MHz, where CHI sets the rate, and two ``mem_clk`` cycles (2.5 ns) at
@@ -193,18 +197,22 @@ cycles is 62.0 ns. Under the full write load of ``write_hold63`` every
 tracker is busy, so the hold reads about 32 times the cycles per line rather
 than the sum of its parts, and it is 63.67 ns at the same latency. The rate
 is 2.000 cycles per line at 40 cycles, 2.002 at 41, 2.015 at 42, 2.050 at
-43 and 2.209 at 48. The measured 40 cycles is the limit to use.
+43 and 2.209 at 48. The measured 40 cycles is the limit to use, and it
+holds only while the requester's data comes within 3.5 ns of its DBIDResp.
+Each nanosecond by which the data comes later is taken from the AXI B
+latency.
 
 Without load (one write every eight cycles) the time from DBIDResp to Comp
 is 62.77 ns at an AXI B latency of 44 cycles and 63.99 ns at 45 at 1,066 MHz,
 and 62.80 ns at 31 cycles and 64.44 ns at 32 at 800 MHz. These figures
 bound the response time of a single write and not the write rate.
 
-The same sum gives the 63-cycle characterization stream of ``write_hold63``
-at high rate a hold of 24.5 + 59.1 = 83.6 ns, or 2.61 cycles per line, which
-the testbench measures as 2.610. Each nanosecond by which the requester's
-data comes later than 3.5 ns after its DBIDResp is taken from the AXI B
-latency.
+At 63 cycles, the longest that the requirement's bound covers, the same sum
+gives a hold of 24.5 + 59.1 = 83.6 ns at 1,066 MHz. Under full load the hold
+is 32 times the cycles per line, so a line takes 2.61 cycles. The first
+stream of ``write_hold63`` measures 2.610 against the goal of 2.0
+(``bench_write_cycles_per_line_b63``), and the requirement's bound is
+missed.
 
 5.3 Set-point switch
 --------------------

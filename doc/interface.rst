@@ -250,12 +250,13 @@ covers bytes 8w to 8w+7.
 
 The RX link (RXREQ and RXDAT) is driven by the mesh through
 ``chi_rx_linkactivereq`` and goes through STOP, ACTIVATE, RUN and DEACTIVATE.
-The block asserts ``chi_rx_linkactiveack`` at most three cycles after it sees
-the request, and never before mesh edge 3. Credits are granted only while the
-RX link is in RUN. Flits received in RUN and DEACTIVATE are accepted, and
-``flitv`` is ignored in STOP and ACTIVATE. After the request falls, the
-mesh returns every credit it holds, and the block deasserts the acknowledge
-once all 8 RXREQ and all 15 RXDAT credits are back.
+The block asserts ``chi_rx_linkactiveack`` at most three cycles after the
+first ``mesh_clk`` edge at which ``chi_rx_linkactivereq`` is 1, and never
+before mesh edge 3. Credits are granted only while the RX link is in RUN.
+Flits received in RUN and DEACTIVATE are accepted, and ``flitv`` is ignored in
+STOP and ACTIVATE. After the request falls, the mesh returns every credit it
+holds, and the block deasserts the acknowledge once all 8 RXREQ and all 15
+RXDAT credits are back.
 
 The TX link (TXRSP and TXDAT) follows the RX link. ``chi_tx_linkactivereq``
 is asserted once the RX link is in RUN and the TX link is in STOP, and is
@@ -466,11 +467,12 @@ order. A write is complete when its expected flits are in. If any of them has
 opcode WriteDataCancel (0x7) the write is cancelled. Other opcodes are taken
 as write data (NCBWrData, 0x3).
 
-Each flit is checked against its DataCheck. A 64-bit word with Poison set or
-with a DataCheck error in any of its bytes is marked poisoned in the write
-buffer and leaves on W with its ``axi_wuser`` bit set. A DataCheck error
-does not change the RespErr of the Comp. Data sent with a DBID that is not
-allocated is a requester error, and its effect is undefined.
+Each flit except WriteDataCancel is checked against its DataCheck, in every
+byte whatever its BE. A 64-bit word with Poison set or with a DataCheck error
+in any of its bytes is marked poisoned in the write buffer and leaves on W
+with its ``axi_wuser`` bit set. A DataCheck error does not change the RespErr
+of the Comp. Data sent with a DBID that is not allocated is a requester error,
+and its effect is undefined.
 
 5 AXI transfers
 ===============
@@ -495,11 +497,11 @@ PROT        {0, NS, 0}             {0, NS, 0}       {0, NS, 0}             {0, N
 QOS         Request QoS            Request QoS      Request QoS            Request QoS
 ==========  =====================  ===============  =====================  ===============
 
-A two-beat read is a WRAP burst that starts at the critical chunk.
-AxCACHE is formed from MemAttr: bit 0 is EWA, bit 1 is the inverse of Device,
-and bits 2 and 3 are both Cacheable and Allocate. An ID is never reused while
-a transfer with that ID is outstanding, so R beats of one ID arrive in order
-and beats of different IDs may interleave freely.
+A two-beat read is a WRAP burst that starts at the critical chunk. AxCACHE is
+formed from MemAttr: bit 0 is EWA, bit 1 is the inverse of Device, and bits 2
+and 3 are each set when Cacheable and Allocate are both set. An ID is never
+reused while a transfer with that ID is outstanding, so R beats of one ID
+arrive in order and beats of different IDs may interleave freely.
 
 5.2 Write beats
 ---------------
@@ -544,28 +546,18 @@ Uncorrectable word in the read buffer         Poison set, zero data, RespErr
 Memory domain reset with the request open     NDERR (section 8.2)
 ============================================  ==================================
 
-A poisoned word that takes a single-bit upset in either buffer stays
-poisoned and is also counted as uncorrectable, because its syndrome is then
-even and nonzero. In the write buffer such a word therefore gives Comp with
-DERR, and in the read buffer it counts in UE_COUNT and ERR_STATUS[2].
+BRESP DECERR gives NDERR even when the write buffer held an uncorrectable
+word.
 
-A poisoned word that takes a two-bit upset is a known miss of release 1.2.
-With the pair of data bits that ECC_INJECT flips, the syndrome 0x7F of the
-mark becomes 0x62, the column of data bit 31, and the word is corrected as a
-single-bit error. In the write buffer W then carries ``axi_wuser`` 0 and Comp
-carries OK, and in the read buffer TXDAT carries Poison 0 with a DataCheck
-mismatch, which breaks sections 4.4, 4.5 and 5.2. A SEC-DED code with a
-poison syndrome alone cannot tell a poisoned word with two flips from a
-single-bit error.
-
-The functional ECO of the design specification (section 4.6) keeps a
-poisoned word's mark out of reach of one or two upsets in both buffers. With
-it, a poisoned word that takes one or two upsets leaves poisoned and is
-counted as uncorrectable, exactly as a single upset gives above, and a
-poisoned word with no upset is poisoned and counted as neither. The
-testbench run ``errors`` shows the case with ``+double_upset``, which the
-ECO's run list holds. Release 1.2 fails it, and ``signoff/pending`` lists
-it for that release.
+A poisoned word that takes one or two upsets in either buffer stays poisoned
+and is also counted as uncorrectable. In the write buffer such a word
+therefore gives Comp with DERR, and in the read buffer it counts in UE_COUNT
+and ERR_STATUS[2]. A poisoned word with no upset is poisoned and counted as
+neither. A SEC-DED code with a poison syndrome alone cannot tell a poisoned
+word with two flips from a single-bit error (with the pair of data bits that
+ECC_INJECT flips, the syndrome 0x7F of the mark becomes 0x62, the column of
+data bit 31), so each word also carries a poison flag that two upsets cannot
+reach (design specification, section 4.6).
 
 6 Configuration registers
 =========================
@@ -598,23 +590,26 @@ Offset  Name          Access  Content
                               saturating. Any write clears it.
 0x028   DCHK_COUNT    RW      [31:0] write data flits with a DataCheck error,
                               saturating. Any write clears it.
-0x030   ERR_ADDR      RO      [47:0] address of the last read that returned a
-                              read buffer uncorrectable word
+0x030   ERR_ADDR      RO      [47:0] Addr of the last read request that returned
+                              a read buffer uncorrectable word
 0x038   SCRATCH       RW      64 bits
 ======  ============  ======  ==================================================
 
 A write to a counter clears it when its BE covers at least one byte of that
 register. The write-buffer injection applies to word 0 of the next data flit
-written into the write buffer after the flit that set it, whichever write
-that flit belongs to, and the field then clears. The read-buffer injection is
-carried by the next read pushed to the request FIFO, applies to word 0 of the
-first R beat of that read, and the field clears when the read is pushed.
-Counters count flits and W beats that hold at least one affected word. Status
-bits and counters are updated no later than the cycle in which the flit or
-Comp that carries the error is sent. A poison mark received on write data or
-on ``axi_ruser`` is not an error of the block and is not counted. Every
-register except ID is cleared by a mesh reset and kept through a memory
-reset.
+written into the write buffer after the flit that set it, whichever write that
+flit belongs to, and the field then clears, also when that flit sets it again.
+Every data flit except WriteDataCancel is written, window writes and dropped
+data included. A window write of ECC_INJECT whose data flit arrives in the
+cycle after the flit that took an injection takes none itself and sets the
+field again, and the next data flit takes the new injection. The read-buffer
+injection is carried by the next read pushed to the request FIFO, applies to
+word 0 of the first R beat of that read, and the field clears when the read is
+pushed. Counters count flits and W beats that hold at least one affected word.
+Status bits and counters are updated no later than the cycle in which the flit
+or Comp that carries the error is sent. A poison mark received on write data
+or on ``axi_ruser`` is not an error of the block and is not counted. Every
+register except ID is cleared by a mesh reset and kept through a memory reset.
 
 7 Ordering
 ==========
@@ -742,9 +737,10 @@ is sent.
 The memory side keeps running. AR and AW requests that are already presented
 stay valid until their handshake. Every AR and AW issued before the reset
 becomes stale: the W beats of stale AWs are still sent, ``axi_rready`` and
-``axi_bready`` stay at 1, and stale R and B responses are dropped. Requests in
-the request FIFO that had not been taken are discarded. No new request is taken
-from the FIFO until every stale transfer has returned.
+``axi_bready`` stay at 1, and stale R and B responses are dropped and set no
+status bit. Requests in the request FIFO that had not been taken are
+discarded. No new request is taken from the FIFO until every stale transfer
+has returned.
 
 After the reset, the block serves no request until the crossing handshake is
 complete. It grants no DBID, and takes no request that needs a write tracker,
@@ -760,17 +756,17 @@ and the memory controller is reset with it. From the first ``mem_clk`` edge
 after ``mem_rst_n`` falls, ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``,
 ``axi_rready`` and ``axi_bready`` are 0.
 
-The mesh side sees the reset within three ``mesh_clk`` cycles, however short
-the pulse. Every allocated memory access then fails with NDERR, and no
-request is taken from the RXREQ buffer. Window accesses and NDERR flows
-complete as usual. A read fails with CompData carrying Poison on
-every word and zero data, with the flit count of its Size. A write fails with
-Comp once its expected flits are in. An access held on a failed write is
-released by it and fails the same way. A read whose line completion reached
-the mesh side before the reset was seen returns its data normally, and a write
-whose B had been received gets its normal Comp. The CHI links stay up, and
-requests that arrive during the reset wait in the RXREQ buffer and are served
-once the memory side is up.
+The mesh side sees the reset within one ``mem_clk`` period and three
+``mesh_clk`` cycles, however short the pulse. Every allocated memory access, a
+cancelled write included, then fails with NDERR, and no request is taken from
+the RXREQ buffer. Window accesses and NDERR flows complete as usual. A read
+fails with CompData carrying Poison on every word and zero data, with the flit
+count of its Size. A write fails with Comp once its expected flits are in. An
+access held on a failed write is released by it and fails the same way. A read
+whose line completion reached the mesh side before the reset was seen returns
+its data normally, and a write whose B had been received gets its normal Comp.
+The CHI links stay up, and requests that arrive during the reset wait in the
+RXREQ buffer and are served once the memory side is up.
 
 8.3 First transfer after a reset
 --------------------------------
@@ -830,13 +826,18 @@ path is uncontended.
 Full write rate holds at 32 write trackers while each write holds its
 tracker for at most 64 ``mesh_clk`` cycles (specification section 8.2). At
 high rate this allows an AXI B latency, from the AW handshake to the B
-handshake, of up to 40 ``mem_clk`` cycles (37.5 ns), at which the testbench
-run ``write_hold63`` measures a hold of 63.67 cycles and 2.000 cycles per
-line. At low rate the W channel limits writes to one line every two
-``mem_clk`` cycles (2.5 ``mesh_clk`` cycles), and AXI B latencies up to 42
-cycles keep that rate. At an AXI B latency of 63 cycles at high rate a line
-takes 2.610 cycles, which the same run records as a characterization with no
-bar.
+handshake, of up to 40 ``mem_clk`` cycles (37.5 ns) while the requester's
+data comes within 3.5 ns of its DBIDResp. At that latency the testbench run
+``write_hold63`` measures a hold of 63.67 cycles and 2.000 cycles per line.
+At low rate the W channel limits writes to one line every two ``mem_clk``
+cycles (2.5 ``mesh_clk`` cycles), and AXI B latencies up to 42 cycles keep
+that rate.
+
+The requirement's bound, full write rate at 32 write trackers while the AXI B
+latency stays under 64 cycles, is missed at high rate. Under full load each
+write holds its tracker for 32 times the cycles per line, about 83.3 cycles
+at an AXI B latency of 63 ``mem_clk`` cycles, and a line then takes 2.610
+cycles against 2.0 (``write_hold63``).
 
 11 Known deviation
 ==================

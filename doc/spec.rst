@@ -91,11 +91,12 @@ synchronized reset rises at the second rising edge after the pin rises. In
 ``scan_mode`` the synchronizers are bypassed by the pin.
 
 Unit registers use a synchronous reset on their domain's synchronized reset,
-because the kit's scan flops have no asynchronous reset. Asynchronous reset is
-used only in ``snb_reset_sync``, inside ``snb_clk_mux`` and in the few
-``snb_xing_ctrl`` flops that must catch a short reset pulse. Storage (the
-RXREQ buffer entries, FIFO storage, data pipeline registers and tracker
-address flops) has no reset.
+because the kit's scan flops have no asynchronous reset. Only
+``snb_reset_sync`` has an asynchronous reset. The flops of ``snb_clk_mux``
+have no reset, and the request flops of ``snb_xing_ctrl`` are set by the
+synchronized reset at an edge of their own clock, which the synchronizer's
+stretch of the pulse always provides. Storage (the RXREQ buffer entries, FIFO
+storage, data pipeline registers and tracker address flops) has no reset.
 
 The glitch-free mux takes ``mem_rst_n`` only through its two falling-edge
 stages, so a reset never cuts a pulse. While the reset is low the mux output
@@ -220,19 +221,25 @@ a nonzero even-weight syndrome, so the word stays uncorrectable and is never
 turned into clean data. A poisoned or uncorrectable word leaves as zero data
 with matching DataCheck.
 
-4.6 Poison through two upsets (ECO)
------------------------------------
+The write-buffer injection of ECC_INJECT (interface specification, section 6)
+flips data bits of word 0 as a flit is written. The field clears at the
+second edge after the flit that takes it, and a flit in the cycle between is
+blocked from taking it again. A window write that sets the field at that
+edge wins over the clear, so the next flit takes the new injection.
 
-Release 1.2 keeps a word's poison only in its syndrome mark, and two upsets
-can turn the mark into the column of a data bit, so the word is corrected and
-leaves clean. The functional ECO of ``eco/poison_mark.patch`` (release 1.3)
-keeps the mark of both buffers outside the reach of two upsets. The macros
-and their 320-bit rows stay as they are.
+4.6 Poison through two upsets
+-----------------------------
 
-The rule is the same in both buffers. Each word gets a poison flag that no
-upset of one or two of its 80 stored bits can change. A flagged word leaves
-poisoned. It is uncorrectable when its syndrome is not the mark 0x7F and is
-never counted as corrected. A word without the flag is decoded as before.
+Two upsets can turn the syndrome mark into the column of a data bit (0x7F
+becomes 0x62, the column of data bit 31, with the pair of data bits that
+ECC_INJECT flips), and the word would then be corrected and leave clean. Each
+word of both buffers therefore also carries a poison flag that no upset of
+one or two of its 80 stored bits can change, so a poisoned word keeps its
+poison through a two-bit upset. The macros keep their 320-bit rows.
+
+The rule is the same in both buffers. A flagged word leaves poisoned. It is
+uncorrectable when its syndrome is not the mark 0x7F and is never counted as
+corrected. A word without the flag is decoded as section 4.5 gives.
 
 Read buffer. The side bits of a clean word are its byte parity, derived from
 its data, so the flag needs no new state. A poisoned word is stored with its
@@ -247,14 +254,14 @@ poisoned word at least 8 - k. With k up to 3 the two stay apart at the
 threshold of four.
 
 Write buffer. Its side bits are byte enables, which no other bit derives, so
-two upsets can turn any mark inside the word into a correctable word. The
-flag is a bit of its own per word per row, 64 rows of 4 bits in flops beside
-the macros. It is written on ``mesh_clk`` with the row, from the same poison
+two upsets can turn any mark inside the word into a correctable word. The flag
+is a bit of its own per word per row, 64 rows of 4 bits in flops beside the
+macros. It is written on ``mesh_clk`` with the row, from the same poison
 (Poison or a DataCheck error) that sets the word's mark, and a whole row and
 its four flags are always written together. The memory side reads a row's
-flags with the row's data, only after the row's completion has crossed, and
-holds them beside the held syndrome. The store has no reset: like the macro
-rows, a row is written before it is read.
+flags with the row's data, only for a write request that has crossed the
+request FIFO (section 7.1), and holds them beside the held syndrome. The store
+has no reset: like the macro rows, a row is written before it is read.
 
 The cases of one word are given below (k upsets in its 80 stored bits).
 
@@ -277,8 +284,7 @@ cycle 2 beside the held syndrome, in parallel with the 32-input syndrome
 trees, and in cycle 3 the threshold runs in parallel with the decode and
 joins the zero-data select as a third input. In the write buffer the flag
 comes from a register and selects the uncorrectable term, one multiplexer on
-the strobe path. The cost in cells and the slack of these paths come from the
-ECO's synthesis and database (``runs/``).
+the strobe path.
 
 5 Memories
 ==========
@@ -349,24 +355,21 @@ Read data                   mem-mesh   Read buffer SRAMs     Carried by line com
 Line completions            mem-mesh   Flops, 64 entries     Gray, 7 bits
 Write responses             mem-mesh   Flops, 32 entries     Gray, 6 bits
 Read buffer injection       mesh-mem   Request FIFO entry    Carried by the request FIFO
+Write buffer poison flags   mesh-mem   Flops, 64 x 4 bits    Carried by the request FIFO
 Reset status                each way   None                  One synchronized level
 ``mem_clk_sel``             pin-PLL    None                  Two falling-edge stages
 ==========================  =========  ====================  ============================
 
-Every pointer bit, every path from FIFO storage to the reading domain and each
-status level passes a two-flop ``snb_sync`` and has a maximum delay of 0.8 ns
-with clock latency ignored, and no hold check. An entry is written at least
-one write-clock edge before its pointer moves and is read two read-clock
+Every pointer bit and each status level passes a two-flop ``snb_sync``. These
+paths, and every path from FIFO storage or from the write buffer's poison
+flags to the reading domain, have a maximum delay of 0.8 ns with clock latency
+ignored, and no hold check. The poison flags are read with their row's data
+for a write request that the request FIFO carried. An entry is written at
+least one write-clock edge before its pointer moves and is read two read-clock
 edges after the pointer is seen. The 0.8 ns bound is below the shortest period
 (0.938 ns), so the bits of one pointer value reach the synchronizer within one
 read cycle of each other and the Gray code moves by one step at most. The
 storage flops have no reset. No other path crosses.
-
-The functional ECO of section 4.6 adds one crossing. The write buffer's poison
-marks are flops written on ``mesh_clk`` with their row and read on
-``mem_clk`` with the row's data, for a write request that the request FIFO
-carried, so they take the same 0.8 ns bound without hold check
-(``eco/poison_mark.sdc``).
 
 7.2 Reset handshake
 -------------------
@@ -375,9 +378,10 @@ Neither side clears a pointer asynchronously on the other side's reset,
 because clearing the running side's pointers at an arbitrary moment can make
 it pop a stale request. The handshake runs as follows:
 
-1. The resetting side raises a status level from a flop that its reset pin
-   sets asynchronously, and holds it until the handshake ends, so a short
-   pulse is never missed.
+1. The resetting side raises a status level from a flop that the
+   synchronized reset sets at the next edge of its own clock, and holds it
+   until the handshake ends. The synchronizer stretches even a short pin
+   pulse over that edge, so the pulse is never missed.
 2. The running side sees the level through a two-flop synchronizer. It stops
    pushing and popping, clears its pointers and synchronizer copies
    synchronously and acknowledges.
@@ -417,54 +421,64 @@ Read trackers       64     128 ``mesh_clk`` cycles (128 ns)
 Write trackers      32     64 ``mesh_clk`` cycles (64 ns)
 ==================  =====  =================================
 
+The write pool sets the size. The requirement asks for full write rate at
+32 write trackers while the B latency, from the AW handshake to the B
+handshake, stays under 64 cycles. The 64-cycle hold above must also cover the
+block's own time and the requester's, so that bound is missed at high rate
+(section 8.2).
+
 8.2 Write rate against B latency
 --------------------------------
 
-The requirement asks for full write rate at 32 write trackers while the B
-latency stays under 64 cycles. Those 64 cycles are the 32 trackers times the
-two cycles per line of section 8.1, so the B latency that the requirement
-bounds is the time for which a write holds its tracker, in ``mesh_clk``
-cycles. A write holds its tracker from the cycle in which it is allocated
-until the tracker can be allocated again, which is the cycle after its Comp
-is sent. At the pins the hold is the time from DBIDResp to Comp plus two
-cycles, one from the allocation to the DBIDResp and one from the Comp to
-the next allocation. Note that the hold ends later than the release of
-section 6, which is the return of the B response.
+B latency is the memory controller's write response latency, from the AW
+handshake to the B handshake (AXI B latency). A write holds its tracker from
+the cycle in which it is allocated until the tracker can be allocated again,
+which is the cycle after its Comp is sent. At the pins the hold is the time
+from DBIDResp to Comp plus two cycles, one from the allocation to the
+DBIDResp and one from the Comp to the next allocation. Note that the hold
+ends later than the release of section 6, which is the return of the B
+response.
 
 The hold is the sum of the block's own cycles, the requester's time to send
-its data after DBIDResp, and the AXI B latency of the memory controller,
-from the AW handshake to the B handshake. The integration notes
-(doc/integration.rst, section 5.2) derive from these parts the AXI B
-latency that full write rate allows at each set point and give the measured
-limit beside it.
+its data after DBIDResp, and the AXI B latency. The integration notes
+(doc/integration.rst, section 5.2) derive from these parts the AXI B latency
+that full write rate allows at each set point and give the measured limit
+beside it. At high rate that is 40 ``mem_clk`` cycles, and only while the
+requester's data comes within 3.5 ns of its DBIDResp.
 
-The goal ``bench_write_cycles_per_line_hold63`` holds the testbench run
-``write_hold63`` to at most 2.0 ``mesh_clk`` cycles per line. The run is at
-high rate, with the memory model's AXI B latency set so that the mean hold
-is at least 63 cycles, and it prints ``write_tracker_hold_cycles`` and
-``write_cycles_per_line_hold63``. It fails if the mean hold is under 63
-cycles. Before the judged stream the run sends a stream at an AXI B latency
-of 63 ``mem_clk`` cycles as a characterization with no bar, and prints
-``write_cycles_per_line_b63``.
+The requirement's bound is therefore missed. Under full write load every
+tracker is busy, so the mean hold is 32 times the cycles per line. At an AXI
+B latency of 63 ``mem_clk`` cycles at high rate each write holds its tracker
+for about 83.3 cycles, and a line takes 2.610 cycles against 2.0.
+
+The goal ``bench_write_cycles_per_line_b63`` holds the rate at an AXI B
+latency of 63 ``mem_clk`` cycles at high rate to at most 2.0 ``mesh_clk``
+cycles per line. The testbench run ``write_hold63`` measures it in its first
+stream and prints ``write_cycles_per_line_b63``. Its second stream
+characterizes the tracker hold at full rate. The memory model's AXI B
+latency is set so that the mean hold is at least 63 cycles, the run prints
+``write_tracker_hold_cycles`` and ``write_cycles_per_line_hold63``, and it
+fails if the mean hold is under 63 cycles. The goal
+``bench_write_cycles_per_line_hold63`` holds that stream to at most 2.0
+cycles per line.
 
 The write figures of the testbench are given below. In every row the hold is
 the measured time from DBIDResp to Comp plus two cycles.
 
-==============================  ==========  ===========  ========  ========  =============================================
-Run                             AXI B       DBIDResp to  Hold      Cycles    Bar
+==============================  ==========  ===========  ========  ========  =============================================  ======
+Run                             AXI B       DBIDResp to  Hold      Cycles    Bar                                            Result
                                 latency     Comp         (cycles)  per line
                                 (cycles)    (cycles)
-==============================  ==========  ===========  ========  ========  =============================================
-``workload``                    40          60.0         62.0      1.999     2.0 (``bench_write_cycles_per_line``)
-``write_hold63``                40          61.67        63.67     2.000     2.0 (``bench_write_cycles_per_line_hold63``)
-``write_hold63``, first stream  63          81.3         83.3      2.610     None, characterization
-==============================  ==========  ===========  ========  ========  =============================================
+==============================  ==========  ===========  ========  ========  =============================================  ======
+``workload``                    40          60.0         62.0      1.999     2.0 (``bench_write_cycles_per_line``)          Met
+``write_hold63``, first stream  63          81.3         83.3      2.610     2.0 (``bench_write_cycles_per_line_b63``)      Missed
+``write_hold63``                40          61.67        63.67     2.000     2.0 (``bench_write_cycles_per_line_hold63``)   Met
+==============================  ==========  ===========  ========  ========  =============================================  ======
 
-Under full write load every tracker is busy, so the mean hold is set by the
-load and reads about 32 times the cycles per line. The goal is therefore met
-with no margin. At an AXI B latency of 41 cycles the hold is 63.64 cycles at
-2.002 cycles per line when that stream runs alone (1.998 after the 63-cycle
-stream), and at 42 cycles it is 64.02 at 2.015.
+The hold goal is met with no margin, since the mean hold reads about 32
+times the cycles per line. At an AXI B latency of 41 cycles the hold is
+63.64 cycles at 2.002 cycles per line when that stream runs alone (1.998
+after the 63-cycle stream), and at 42 cycles it is 64.02 at 2.015.
 
 Full rate at an AXI B latency of 63 cycles would need more DBIDs than
 trackers. The DBID is the tracker number, and a DBID is never granted again
@@ -477,7 +491,7 @@ could take a new write while its previous write waits for B in a staging
 entry. About 32 staging entries would be needed (0.5 lines/ns over 54 ns of
 B wait and 8.7 ns to the Comp), with a second set of 42-bit line addresses
 in the one-cycle match. This changes the interface (DBID, AWID and BID
-bit 5) and is not built.
+bit 5) and is not built, so the bound stays missed.
 
 8.3 Credits
 -----------
@@ -722,7 +736,8 @@ The decisions below are part of the design and are not found in CHI or AXI.
 - A ready write waits only for the reads that were ready by its own ready cycle,
   so reads cannot starve it (section 6).
 - The poison mark is an unused odd-weight syndrome, so any single upset of a
-  poisoned word stays uncorrectable (section 4.5).
+  poisoned word stays uncorrectable (section 4.5). A poison flag outside the
+  code keeps the poison through two upsets (section 4.6).
 - After a mesh reset no DBID is granted until the memory side has sent every W
   beat of the AWs issued before the reset (section 7.2).
 - The crossings recover from a reset of one side through the synchronized

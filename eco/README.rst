@@ -1,12 +1,20 @@
 Functional ECO: poison marks through two upsets
 ================================================
 
-Release 1.2 loses a word's poison when the word takes two upsets (interface
-specification section 5.4). This folder holds the change that fixes it as a
-functional ECO of the released database, while ``make`` still rebuilds
-release 1.2 from the frozen ``rtl/``, ``tb/``, ``model/`` and scripts
-unchanged. The rule and its derivation are in section 4.6 of
-``doc/spec.rst``.
+This folder holds the functional ECO that was written to carry the poison
+mark through two upsets (specification section 4.6) into the routed
+database of release 1.2. The mark is now part of ``rtl/``, ``tb/`` and
+``model/``, and release 1.3 is laid out from that RTL, so the patch no longer
+applies to this tree. The ECO stage is outside the build and CI. Its
+scripts, patch and configuration stay as they were, and they run at commit
+5936467, whose ``make`` rebuilds release 1.2 and applies the ECO to it.
+
+The ECO's own files are ``eco/``, ``flow/eco.mk``, ``flow/eco_patch.py``,
+``flow/frozen_except.py``, ``flow/snb/eco_func.tcl``,
+``flow/snb/eco_func_lib.tcl``, ``flow/snb/eco_func_route.tcl``,
+``flow/snb/eco_func_mend.tcl``, ``flow/snb/eco_changed_cells.tcl`` and
+``signoff/snb_eco.toml``. The text below describes them as they run at that
+commit.
 
 Files
 -----
@@ -99,23 +107,9 @@ The ECO stage runs on the released final database in four steps.
 Status
 ------
 
-The patched RTL, testbench and model pass the ECO configuration's lock,
-design, bench, coverage and mutant checks (``errors`` with
-``+double_upset`` among the 12 runs; run again on this machine for run
-r30). The stage was run on two rebuilds of release 1.2 (``runs/r29_eco.rst``
-to ``runs/r32_eco.rst``). The incremental route of the new and changed
-nets did not converge within a session (r29a, r30b). The full route of
-r30c converged but moved the clock trees (265 hold misses at FF), and its
-repairs had not read the mark crossing's bound. The patch step of r31d,
-with that bound, the clock wires kept and the repair on global-route
-wires, ends at -5.4 ps of setup and +14.0 ps of hold on global-route
-wires; its detailed route with the clock wires held took 163 minutes and
-left 7 markers. In r32 the mend with the DRT-1231 retry routed it to no
-marker in five sessions; on extracted wires it misses setup by 221.3 ps
-(mark crossing) and hold by 6.9 ps at FF. The first timing step repairs
-setup to +10.1 ps, but its route did not converge in three attempts of
-45 to 70 minutes (99, 43 and 109 markers, crowded around the patch logic
-in one 40 um square), so the step failed. So no ECO database has
-passed the timing steps, the ECO
-configuration has no sign-off run, its ``[frozen]`` table has no
-``except`` list yet, and release 1.2 stays the hand-off.
+At commit 5936467 the patched RTL, testbench and model passed the ECO
+configuration's lock, design, bench, coverage and mutant checks. The stage
+was run on two rebuilds of release 1.2 (``runs/r29_eco.rst`` to
+``runs/r32_eco.rst``). No ECO database passed the timing steps: the first
+timing step's route did not converge in three attempts (r32), so the ECO
+configuration has no sign-off run.

@@ -20,8 +20,8 @@ if {[llength $loads] == 1} {
 }
 
 # The clock mux and the reset synchronizers stay plain. The crossing handshake
-# flops have an asynchronous reset, so they are DFFASRHQN, which has no scan
-# twin and never matches below.
+# flops of snb_xing_ctrl are set synchronously by the synchronized reset, so
+# they are swapped and stitched into the chains like any other flop.
 set unscanned {u_mem_clk_mux.* u_mesh_reset_sync.* u_mem_reset_sync.*}
 
 set swapped 0

@@ -34,6 +34,7 @@ module snb_rbuf
   // Mem side
   // ==========================================================================
   logic [BE_W-1:0]   write_parity;
+  logic [BE_W-1:0]   write_dchk;
   logic [7:0]        write_check [WORDS];
   logic [63:0]       inject_mask;
   logic [ROW_W-1:0]  write_word;
@@ -50,17 +51,27 @@ module snb_rbuf
   assign inject_mask = {55'd0, wr_inject[1], 7'd0, |wr_inject};
 
   // Encode
+  // A poisoned word is stored with its DataCheck bits inverted, 8 parity
+  // mismatches away from every clean word, and with check bits that give the
+  // syndrome mark 0x7F for that stored word. The check bits are those of the
+  // true parity XOR 0x80, since the eight DataCheck columns XOR to 0xFF and
+  // 0xFF XOR 0x7F is 0x80, so the inversion adds no gate ahead of the trees.
   for (genvar w = 0; w < WORDS; w++) begin : g_encode
+    logic [7:0] parity_check;
+
     snb_secded_enc u_enc (
       .data   ({write_parity[8*w +: 8], wr_data[64*w +: 64]}),
-      .poison (wr_poison[w]),
-      .check  (write_check[w])
+      .poison (1'b0),
+      .check  (parity_check)
     );
 
+    assign write_dchk[8*w +: 8] = write_parity[8*w +: 8] ^ {8{wr_poison[w]}};
+    assign write_check[w]       = parity_check ^ {wr_poison[w], 7'd0};
+
     if (w == 0) begin : g_inject
-      assign write_word[79:0] = {write_check[0], write_parity[7:0], wr_data[63:0] ^ inject_mask};
+      assign write_word[79:0] = {write_check[0], write_dchk[7:0], wr_data[63:0] ^ inject_mask};
     end else begin : g_plain
-      assign write_word[80*w +: 80] = {write_check[w], write_parity[8*w +: 8], wr_data[64*w +: 64]};
+      assign write_word[80*w +: 80] = {write_check[w], write_dchk[8*w +: 8], wr_data[64*w +: 64]};
     end
   end
 
@@ -103,12 +114,16 @@ module snb_rbuf
   logic [7:0]        read_recomputed [WORDS];
   logic [71:0]       held_data [WORDS];
   logic [7:0]        held_syndrome [WORDS];
+  logic [7:0]        held_mismatch [WORDS];
   logic [1:0]        read_valid;
   logic [71:0]       fixed [WORDS];
   logic [WORDS-1:0]  word_ce;
   logic [WORDS-1:0]  word_ue;
   logic [WORDS-1:0]  word_mark;
   logic [WORDS-1:0]  word_bad;
+  logic [WORDS-1:0]  word_flag;
+  logic [WORDS-1:0]  word_ue_all;
+  logic [WORDS-1:0]  word_ce_clean;
 
   // Syndrome trees
   // The register sits beside the macros and loads every cycle, because the
@@ -121,10 +136,17 @@ module snb_rbuf
     );
   end
 
+  // DataCheck mismatches
+  // Bit b is set when stored DataCheck bit b disagrees with the odd parity of
+  // stored data byte b. An upset changes at most one of them, so a clean word
+  // shows at most k and a poisoned word at least 8-k after k upsets.
   always_ff @(posedge mesh_clk) begin
     for (int w = 0; w < WORDS; w++) begin
       held_data[w]     <= read_data[80*w +: 72];
       held_syndrome[w] <= read_data[80*w+72 +: 8] ^ read_recomputed[w];
+      for (int b = 0; b < 8; b++) begin
+        held_mismatch[w][b] <= ~^{read_data[80*w+64+b], read_data[80*w+8*b +: 8]};
+      end
     end
   end
 
@@ -138,7 +160,9 @@ module snb_rbuf
 
   // Correction and output
   // A poisoned or uncorrectable word leaves as zero data, whose odd byte
-  // parity is all ones.
+  // parity is all ones. A word with four or more mismatches is poisoned
+  // whatever its syndrome: it is uncorrectable when its syndrome is not the
+  // poison mark, and never counted as corrected.
   for (genvar w = 0; w < WORDS; w++) begin : g_correct
     snb_secded_dec u_dec (
       .data          (held_data[w]),
@@ -149,13 +173,16 @@ module snb_rbuf
       .poison        (word_mark[w])
     );
 
-    assign word_bad[w]          = word_ue[w] | word_mark[w];
+    assign word_flag[w]         = ($countones(held_mismatch[w]) >= 4);
+    assign word_ue_all[w]       = word_flag[w] ? ~word_mark[w] : word_ue[w];
+    assign word_ce_clean[w]     = ~word_flag[w] & word_ce[w];
+    assign word_bad[w]          = word_ue[w] | word_mark[w] | word_flag[w];
     assign rd_data[64*w +: 64]  = word_bad[w] ? 64'd0 : fixed[w][63:0];
     assign rd_check[8*w +: 8]   = word_bad[w] ? 8'hFF : fixed[w][71:64];
   end
 
   assign rd_poison = word_bad;
-  assign rd_ce     = read_valid[1] & (|word_ce);
-  assign rd_ue     = read_valid[1] & (|word_ue);
+  assign rd_ce     = read_valid[1] & (|word_ce_clean);
+  assign rd_ue     = read_valid[1] & (|word_ue_all);
 
 endmodule

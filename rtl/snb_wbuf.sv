@@ -54,16 +54,16 @@ module snb_wbuf
   assign write_en  = rxdat_valid & ~is_cancel;
   assign write_row = {rxdat_flit.txn_id[4:0], rxdat_flit.data_id[1]};
 
-  // DataCheck, odd parity per byte
-  // Only enabled bytes are checked, because a requester need not drive
-  // meaningful data or parity in a byte whose BE is clear.
+  // DataCheck, odd parity per byte, on every byte whatever its BE
   for (genvar b = 0; b < BE_W; b++) begin : g_dchk
-    assign byte_error[b] = rxdat_flit.be[b] & ~(^{rxdat_flit.data_check[b], rxdat_flit.data[8*b +: 8]});
+    assign byte_error[b] = ~(^{rxdat_flit.data_check[b], rxdat_flit.data[8*b +: 8]});
   end
 
   // Error injection
-  // The request stays high until the configuration register sees the done
-  // pulse, so inject_used blocks a second row meanwhile.
+  // The configuration register clears the field at the edge after the done
+  // pulse, so inject_used blocks the one flit after the applying flit. A
+  // window write that sets the field at that same edge wins over the clear,
+  // and the next flit takes the new injection.
   assign inject_apply = write_en & (|inj_wbuf) & ~inject_used;
   assign inject_mask  = {55'd0, inject_apply & inj_wbuf[1], 7'd0, inject_apply};
 
@@ -72,7 +72,7 @@ module snb_wbuf
       inject_used   <= 1'b0;
       inj_wbuf_done <= 1'b0;
     end else begin
-      inject_used   <= (inject_used | inject_apply) & (|inj_wbuf);
+      inject_used   <= inject_apply;
       inj_wbuf_done <= inject_apply;
     end
   end
@@ -130,6 +130,34 @@ module snb_wbuf
   end
 
   // ==========================================================================
+  // Poison marks
+  // ==========================================================================
+  // A word's poison also lives in a flop store outside the macros, one bit per
+  // word per row, written with the row. Two upsets in the 80 stored bits can
+  // turn the syndrome mark into a correctable pattern, but they cannot reach
+  // this bit. The store needs no reset: like the macros, a row is always
+  // written before the mem side reads it, and the read follows the same
+  // synchronized pointer as the row's data.
+  logic [WORDS-1:0]  mark_store [64];
+  logic [WORDS-1:0]  mark_read;
+  logic [WORDS-1:0]  held_mark;
+
+  always_ff @(posedge mesh_clk) begin
+    if (write_en) begin
+      mark_store[write_row] <= word_poison;
+    end
+  end
+
+  // The read register loads with the macro read and holds between reads, as
+  // the macro output does, and held_mark lines it up with held_syndrome.
+  always_ff @(posedge mem_clk) begin
+    if (rd_en) begin
+      mark_read <= mark_store[rd_row];
+    end
+    held_mark <= mark_read;
+  end
+
+  // ==========================================================================
   // Mem side
   // ==========================================================================
   logic [7:0]        read_recomputed [WORDS];
@@ -140,6 +168,8 @@ module snb_wbuf
   logic [WORDS-1:0]  word_ce;
   logic [WORDS-1:0]  word_ue;
   logic [WORDS-1:0]  word_mark;
+  logic [WORDS-1:0]  word_ue_all;
+  logic [WORDS-1:0]  word_ce_clean;
 
   // Syndrome trees
   // The register sits beside the macros and loads every cycle, because the
@@ -171,6 +201,9 @@ module snb_wbuf
   // Correction and output
   // An uncorrectable word leaves with every strobe set, so that the whole
   // word is poisoned in memory rather than written under damaged enables.
+  // A word whose stored mark is set is poisoned whatever its syndrome. It is
+  // uncorrectable when its syndrome is not the poison mark, that is after one
+  // or two upsets, and it is never counted as corrected.
   for (genvar w = 0; w < WORDS; w++) begin : g_correct
     snb_secded_dec u_dec (
       .data          (held_data[w]),
@@ -181,12 +214,14 @@ module snb_wbuf
       .poison        (word_mark[w])
     );
 
+    assign word_ue_all[w]      = held_mark[w] ? ~word_mark[w] : word_ue[w];
+    assign word_ce_clean[w]    = ~held_mark[w] & word_ce[w];
     assign rd_data[64*w +: 64] = read_fixed[w][63:0];
-    assign rd_strb[8*w +: 8]   = read_fixed[w][71:64] | {8{word_ue[w]}};
-    assign rd_poison[w]        = word_ue[w] | word_mark[w];
+    assign rd_strb[8*w +: 8]   = read_fixed[w][71:64] | {8{word_ue_all[w]}};
+    assign rd_poison[w]        = word_ue_all[w] | word_mark[w] | held_mark[w];
   end
 
-  assign rd_ue = read_valid[1] & (|word_ue);
-  assign rd_ce = read_valid[1] & (|word_ce);
+  assign rd_ue = read_valid[1] & (|word_ue_all);
+  assign rd_ce = read_valid[1] & (|word_ce_clean);
 
 endmodule

@@ -3,9 +3,8 @@
 # ci.sh
 # Continuous integration checks, one line each
 # ============================================================================
-# The function checks, the short tests (the ECO's function checks among
-# them) and the flow through global placement run side by side, then the
-# checks on the stitched database. Every step runs
+# The function checks, the short tests and the flow through global placement
+# run side by side, then the checks on the stitched database. Every step runs
 # even after a failure, and a step that leaves no result counts as failed.
 
 mkdir -p build/ci
@@ -39,7 +38,6 @@ function_pid=$!
 {
   step secded_unit make unit
   step clk_mux make clk-mux
-  step eco_function make eco-ci
 } &
 tests_pid=$!
 step global_place make gpl THREADS=8
@@ -60,7 +58,7 @@ wait $check_pid $tests_pid $function_pid
 # ----------------------------------------------------------------------------
 # The function run ends SIGNOFF PARTIAL when all that it ran passed, or OPEN
 # when every failure is on the pending list.
-for name in function eco_function; do
+for name in function; do
   if grep -q "SIGNOFF \(PARTIAL\|OPEN\)" build/ci/$name.log; then
     echo "passed 0" > build/ci/${name}_verdict.result
     echo "ci: $name verdict $(grep -o 'SIGNOFF [A-Z]*' build/ci/$name.log | tail -1)"
@@ -72,8 +70,7 @@ done
 
 passed=0
 failed=0
-for name in function function_verdict eco_function eco_function_verdict secded_unit clk_mux \
-            global_place floorplan_check early; do
+for name in function function_verdict secded_unit clk_mux global_place floorplan_check early; do
   if grep -q "^passed " build/ci/$name.result 2>/dev/null; then
     passed=$((passed + 1))
   else

@@ -109,6 +109,15 @@ scheme = "qualified"
 from   = ["u_cmpl_fifo.u_rc_fifo.store*", "u_cmpl_fifo.u_wc_fifo.store*"]
 reason = "completion FIFO words, read on mesh_clk only after their Gray write pointer is synchronized"
 
+# The write buffer's poison marks sit in flops beside the macros, one bit per
+# word per row, written on mesh_clk with the row. The mem side reads a row's
+# marks only for a write request that has crossed the request FIFO, whose
+# write pointer passes a synchronizer after the row is written.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_wbuf.mark_store*"]
+reason = "write-buffer poison marks, read on mem_clk with their row only after the write request crosses the request FIFO through its synchronized pointer"
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------

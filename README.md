@@ -21,60 +21,32 @@ the north edge and the AXI pins on the notch.
 
 ## 1 Status
 
-snb is not signed off. The sign-off command passes on the release
-(**SIGNOFF PASS**, 28 checks passed, six not applicable), but two
-requirements are not met. The project's own `clk_mux` check finds the
-clock mux's narrowest pulse 0.9 ps under a 1,066 MHz half period, so
-`make signoff` ends with one own check failed. One testbench run, kept out
-of the release's run list, fails on the design (a poisoned word with a
-two-bit upset). Both misses stand in `signoff/pending` and in section 7.
-Release 1.2 stays the hand-off.
+snb is not signed off. Release 1.2 (commit d1806a0, run r27) stays the
+hand-off until a layout of the current RTL is signed off. The sign-off
+command passed on release 1.2 (**SIGNOFF PASS**, 28 checks passed, six not
+applicable), with the misses listed in section 7.
 
-The second miss is being fixed by a functional ECO of release 1.2, which
-will be release 1.3 once it is signed off (`eco/README.rst`, specification
-section 4.6). Its patch to the RTL, testbench and reference model passes
-the ECO configuration's lock, design and bench checks (`errors` with
-`+double_upset` in the run list, 427 requests) and its coverage and
-mutants (99.82% of lines, 28 of 30 and 19 of 20 mutants), and its review
-is rows 25 to 28 of `doc/design_review.rst`. The ECO stage on the
-released database (`make eco-func`) has been run on two rebuilds of
-release 1.2 (runs r29 to r32, `runs/r29_eco.rst` to `runs/r32_eco.rst`).
-The patch step of r31d (the mark crossing's bound read, the released
-clock wires kept, repair on global-route wires) ended at -5.4 ps of setup
-on global-route wires; its detailed route took 163 minutes and left 7
-markers. In r32 the mend, now with a retry for pins without access point
-(DRT-1231), routed that database to no marker in five sessions. On its
-extracted wires setup misses by up to 221.3 ps on the mark crossing's
-bound and hold by 6.9 ps at FF. The first timing step repairs setup to
-+10.1 ps before its route, but its route did not converge in three
-attempts of 45 to 70 minutes (99, 43 and 109 markers, crowded around the
-patch logic in one 40 um square), so step 1 failed. At the
-commit that carries this paragraph no ECO database had passed the timing
-steps, so the ECO configuration has no sign-off run and no figure of
-section 2 comes from it. The ECO stage as it stands takes more than six
-hours after the release is built, so `make signoff` of both
-configurations from a clean checkout does not fit in one session (open;
-run r33 measured the release's stages up to the global route, then was
-stopped).
+The RTL at this commit carries three mends of the write buffer, which
+release 1.2 lacks: an injection set in the cycle after the flit that took
+the previous one is no longer lost (interface specification, section 6), a
+DataCheck error in a byte whose BE is 0 now poisons its word (section 4.5),
+and a poisoned word keeps its poison through a two-bit upset (section 5.4,
+specification section 4.6). The layout of this RTL is release 1.3 once it
+is signed off. Until then the figures below are those of release 1.2.
+
+The functional ECO that was to carry the poison mark into the database of
+release 1.2 (`eco/README.rst`, runs r29 to r32) is outside the build and
+CI. It runs at commit 5936467.
+
+The write rate at an AXI B latency of 63 cycles, 2.610 cycles per line
+against 2.0 (goal `bench_write_cycles_per_line_b63`), is not met and stands
+in `signoff/pending` (section 7).
 
 Release 1.2 is commit d1806a0. The figures of the release come from run
 r27 (runs/r27_release.rst), one `make SYNTH_THREADS=4 FLOW_THREADS=6
 ROUTE_THREADS=12 SIGNOFF_JOBS=10 signoff` from a clean clone of that
 commit with an empty build folder and an empty HOME, on this machine. It
-took 3 hours 9 minutes from synthesis to the end of the own checks. Its
-finished DEF and netlists are byte for byte those of run r25, which built
-release 1.1 (commit 9884d71) in two makes, and every figure of its
-sign-off report is r25's. Commits 9884d71 and d1806a0 differ only in
-documents, run records, the layout picture, the pending list and
-`runs/signoff.csv`.
-Release 1.0 (commit 919f1d3, runs r23 and r24) and release 1.1 stay in the
-records.
-
-`signoff run signoff/snb.toml --release` on the same database passed
-(`SIGNOFF PASS snb: 29 passed`, the record check comparing every recorded
-figure with `runs/signoff.csv`), in 2,211 s at `-j 7` beside a CI run.
-Commits after d1806a0 change only documents, run records and the pending
-list. `runs/signoff.csv`, which r27's `--record` wrote again, is unchanged.
+took 3 hours 9 minutes from synthesis to the end of the own checks.
 
 ## 2 Targets and results
 
@@ -354,11 +326,7 @@ The targets are listed below. `make` alone runs `make place`.
 | `make final` (or `make eco`), `make gds` | Timing ECO steps on the routed database (`ECO_STEPS`, by default `high:SS high:FF shift:FF`: slew in every step, setup and the SRAM clock tap trim with SS loaded in a functional mode, hold with FF alone), whose last step gives `build/snb/final`, then its GDS |
 | `make views` | Hand-off views from `build/snb/final` into `build/snb/views`, each read back (doc/views.rst) |
 | `make clock_report` | Insertion and skew per domain from the final database, every mode at SS and FF |
-| `make signoff` | Builds release 1.2 from synthesis to GDS and the functional ECO on it (`build/snb/eco_func/final`), runs `signoff run signoff/snb.toml --record` into `build/signoff_full` and `signoff run signoff/snb_eco.toml --record` into `build/signoff_eco`, which write their figures to `runs/signoff.csv`, then the own checks on the ECO database; fails if any of them fails |
-| `make eco-src`, `eco-bench`, `eco-ci` | The ECO's copy of `rtl/`, `tb/` and `model/` with `eco/poison_mark.patch` applied, in `build/eco/src`; its function checks (lock, design, bench, coverage, mutants), and the first three alone, which CI runs |
-| `make eco-synth`, `eco-patch`, `eco-func`, `eco-gds` | Synthesis of the patched RTL, the patch list against the released netlist (`flow/eco_patch.py`), the patch of the released database with its global route and repair (`flow/snb/eco_func.tcl`), its detailed route (`flow/snb/eco_func_route.tcl`, with `eco_func_mend.tcl` for markers left) and the timing steps of `flow/snb/eco.tcl` (`ECO_FUNC_STEPS`), then the GDS, all in `build/snb/eco_func` |
-| `make eco-signoff`, `eco-own`, `eco-views` | The sign-off run of the ECO configuration, the own checks on the ECO database with its chain report, and its hand-off views, read back, in `build/snb/eco_func/views` |
-| `make eco-except`, `eco-except-write` | The start cells that the ECO removed, or resized and moved (`flow/snb/eco_changed_cells.tcl`, which stops on a start cell moved with its own master), compared with the `except` list of `signoff/snb_eco.toml`, or written into it (`flow/frozen_except.py`) |
+| `make signoff` | Builds the block from synthesis to GDS, runs `signoff run signoff/snb.toml --record` into `build/signoff_full`, which writes its figures to `runs/signoff.csv`, then the own checks on `build/snb/final`; fails if either fails |
 | `make own` | The own checks alone: scan shift, clock tree report, SLVT share, utilization of the L and clock mux with routed delays on `build/snb/final`, and the four-state reset simulation of the RTL |
 | `make clean` | Removes the stage databases (`build/snb/*.odb`), the input lists, the placement outputs, the reports and the logs beside them; the folders `synth/`, `logs/`, `scan/`, `eco/`, `own/`, `finish/`, `final/` and `views/` stay, and the next build runs synthesis again because its input list is gone |
 
@@ -438,8 +406,6 @@ scan check.
 | Write rate at a 63-cycle hold | bench `write_hold63` | A B latency of 42 under the old count of the hold (62.02 cycles, BENCH FAIL) |
 | Row upsets in every word of both data buffers | bench `errors` | The write buffer's word-2 syndrome bit 5 forced to 1 in a scratch copy of the RTL (BENCH FAIL on the W beat's `axi_wuser`; the bench before the row upsets passed it) |
 | UE_COUNT of a write with uncorrectable words in both W beats | bench `errors` | The RTL of release 1.0, which counts the write once (UE_COUNT 1 against 2, 41 errors, BENCH FAIL) |
-| Start cells of the ECO moved with their own master | `make eco-except` (`flow/snb/eco_changed_cells.tcl`) | A copy of the released database with one inverter shifted by one site: exit 1, no list written |
-| Proof of the ECO's mends | `make eco-patch` (`flow/eco_patch.py`) | On the synthesized netlists, 165 of the 490 mends that the random values proposed were not proved by Yosys and went to a copy of their cone |
 | Nets of an ECO step without a guide or with router markers | `make final` (`flow/snb/eco.tcl`) | The hold steps on the r23 database (run r26) and on the r25 database, where the incremental global route left a net without a guide: the step stopped with `eco: 1 nets without wire have no guide` before the nets were made anew |
 
 ## 11 Tools
@@ -448,9 +414,7 @@ The project needs the machine's `signoff` command (the sign-off), whose
 `/opt/signoff/sdc.tcl` the mode SDCs source for their port budgets,
 OpenROAD, OpenSTA (`sta`) for the read-back of the timing models, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog 13, KLayout and a Python 3 with
-its `klayout` module and NumPy (given as `PYTHON_EXE`, `python3` by
-default; NumPy serves the ECO's patch list), GNU patch for the ECO's copy
-of the sources, GNU make
+its `klayout` module (given as `PYTHON_EXE`, `python3` by default), GNU make
 4.3 or later for the grouped targets of `flow/views.mk`, the ASAP7 platform
 at `$FLOW_HOME/platforms/asap7`, and Rumur (Debian package `rumur`) for
 `make model`, which installs it with apt-get when it is missing. The machine
