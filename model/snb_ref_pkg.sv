@@ -751,6 +751,13 @@ package snb_ref_pkg;
           cfg_reg[2][3] = 1'b1;
           count(4);
         end
+
+        // Uncorrectable words leave with every strobe set
+        for (int w = 0; w < 4; w++) begin
+          if (uncorrectable[w]) begin
+            beat.strb[8*w +: 8] = 8'hFF;
+          end
+        end
         beat.user      = bad_words;
         beat.data_care = byte_mask(beat.strb) & ~word_mask(bad_words);
         beat.last      = (k == r.flits - 1);

@@ -557,6 +557,54 @@ module snb_tb;
     check(r.complete, $sformatf("%s: %s not complete after %0d cycles", what, r.describe(), limit));
   endtask
 
+  task automatic wait_dbids(snb_ref_req group[$], int limit, string what);
+    int waited;
+    bit ready;
+    waited = 0;
+    ready  = 0;
+    while (!ready && waited < limit) begin
+      @(posedge mesh_clk);
+      waited++;
+      ready = 1;
+      foreach (group[k]) begin
+        ready &= group[k].has_dbid;
+      end
+    end
+    check(ready, $sformatf("%s: DBIDResp missing after %0d cycles", what, limit));
+  endtask
+
+  // Data flits in chosen cycles
+  // Flit k leaves gaps[k] cycles after flit k-1. The flits are handed over
+  // only once the bench holds a credit for each, so that no credit wait can
+  // stretch a gap. Their requests must hold their data.
+  task automatic send_timed(dat_flit_t flits[$], int gaps[$], string what);
+    int waited;
+
+    waited = 0;
+    while (u_chi.rxdat_credits < flits.size() && waited < 400) begin
+      @(posedge mesh_clk);
+      waited++;
+    end
+    u_chi.timed_cycle.delete();
+    foreach (flits[k]) begin
+      u_chi.timed_gap.push_back(gaps[k]);
+      u_chi.timed_queue.push_back(flits[k]);
+    end
+    waited = 0;
+    while (u_chi.timed_queue.size() > 0 && waited < 400) begin
+      @(posedge mesh_clk);
+      waited++;
+    end
+
+    check(u_chi.timed_cycle.size() == flits.size(),
+          $sformatf("%s: %0d of %0d timed data flits sent", what, u_chi.timed_cycle.size(), flits.size()));
+    for (int k = 1; k < u_chi.timed_cycle.size(); k++) begin
+      check(u_chi.timed_cycle[k] - u_chi.timed_cycle[k - 1] == longint'(gaps[k]),
+            $sformatf("%s: data flit %0d sent %0d cycles after flit %0d, not %0d", what, k,
+                      u_chi.timed_cycle[k] - u_chi.timed_cycle[k - 1], k - 1, gaps[k]));
+    end
+  endtask
+
   task automatic wait_until_sent(snb_ref_req r, int limit);
     int waited;
     waited = 0;
@@ -1570,24 +1618,20 @@ module snb_tb;
     test_row_upsets();
 
     // Two-bit upsets in poisoned words
-    // A poisoned word must still leave poisoned, on W and on TXDAT. This
-    // case fails on the present design, whose poison mark with the two
-    // injected flips reads as a correctable error in data bit 31, so it runs
-    // only with +double_upset and stays out of the run list until the
-    // interface decides the case.
-    if ($test$plusargs("double_upset")) begin
-      cfg_write(12'h008, 64'h2, 8'h01, "inject two bits ahead of a poisoned write");
-      w = sb.make_write(random_line(4'h1), 3'd6, "Poison on word 0 and a write-buffer two-bit error");
-      w.wpoison = 8'b0000_0001;
-      send(w);
-      wait_idle(1000, w.label);
-      line = random_line(4'h1);
-      sb.model.preload_poison(line[47:6], 8'b0000_0001);
-      u_mem.preload_poison({line[47:6], 1'b0}, 4'b0001);
-      cfg_write(12'h008, 64'h8, 8'h01, "inject two bits ahead of a read of poisoned memory");
-      send(sb.make_read(line, 3'd6, "read of a word poisoned in memory with a read-buffer two-bit error"));
-      wait_idle(1000, "read of a poisoned word with a two-bit error");
-    end
+    cfg_write(12'h008, 64'h2, 8'h01, "inject two bits ahead of a poisoned write");
+    w = sb.make_write(random_line(4'h1), 3'd6, "Poison on word 0 and a write-buffer two-bit error");
+    w.wpoison = 8'b0000_0001;
+    send(w);
+    wait_idle(1000, w.label);
+    line = random_line(4'h1);
+    sb.model.preload_poison(line[47:6], 8'b0000_0001);
+    u_mem.preload_poison({line[47:6], 1'b0}, 4'b0001);
+    cfg_write(12'h008, 64'h8, 8'h01, "inject two bits ahead of a read of poisoned memory");
+    send(sb.make_read(line, 3'd6, "read of a word poisoned in memory with a read-buffer two-bit error"));
+    wait_idle(1000, "read of a poisoned word with a two-bit error");
+    test_poison_upsets();
+    test_datacheck_without_be();
+    test_inject_set_again();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1614,6 +1658,7 @@ module snb_tb;
     cfg_write(12'h010, 64'h3F, 8'hFF, $sformatf("clear ERR_STATUS before %s", label));
     cfg_write(12'h018, 64'h0, 8'h01, $sformatf("clear CE_COUNT before %s", label));
     cfg_write(12'h020, 64'h0, 8'h01, $sformatf("clear UE_COUNT before %s", label));
+    cfg_write(12'h028, 64'h0, 8'h01, $sformatf("clear DCHK_COUNT before %s", label));
   endtask
 
   task automatic read_error_registers(string label);
@@ -1752,6 +1797,530 @@ module snb_tb;
 
     check(snb_upset_pkg::armed.size() == 0,
           $sformatf("%0d armed upsets were never written", snb_upset_pkg::armed.size()));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Upsets in poisoned words
+  // --------------------------------------------------------------------------
+
+  // Kind 0 puts single upsets in every other word. Counters count flits and
+  // beats, so kind 1 leaves the poisoned word alone in its half, where a
+  // wrong count of its own shows. Kinds 2 and 3 add a clean two-bit word in
+  // the other half or in its own.
+  function automatic void upset_line(snb_ref_req r, int word, int pattern, int kind);
+    for (int other = 0; other < 8; other++) begin
+      if (kind != 1 || other / 4 != word / 4) begin
+        r.upset[other] = single_upset(upset_bit[(3 * word + pattern + other) % UPSET_BITS]);
+      end
+    end
+    if (kind == 2) begin
+      r.upset[word ^ 4] = double_upset((pattern + 1) % 4);
+    end
+    if (kind == 3) begin
+      r.upset[word ^ 1] = double_upset((pattern + 1) % 4);
+    end
+    r.upset[word] = double_upset(pattern);
+  endfunction
+
+  // Predicted outcome of one poisoned word
+  function automatic void expect_poisoned(snb_ref_req r, int word, bit uncorrectable);
+    bit poisoned;
+    poisoned = 0;
+    if (r.kind == KIND_WRITE) begin
+      foreach (r.w[k]) begin
+        if (((r.flits == 2) ? k[0] : r.flit.addr[5]) == word / 4) begin
+          poisoned = r.w[k].user[word % 4];
+        end
+      end
+      if (uncorrectable) begin
+        poisoned = poisoned && r.rsp.size() == 2 && r.rsp[1].value.resp_err == RESPERR_DERR;
+      end
+    end else begin
+      foreach (r.dat[k]) begin
+        if (r.dat[k].value.data_id[1] == word / 4) begin
+          poisoned = r.dat[k].value.poison[word % 4];
+        end
+      end
+    end
+    check(poisoned, $sformatf("%s: the model does not predict word %0d as poisoned%s", r.describe(), word,
+                              uncorrectable ? " and uncorrectable" : ""));
+  endfunction
+
+  // Predicted strobes of a write with one uncorrectable word
+  function automatic void expect_strobes(snb_ref_req r, int word);
+    foreach (r.w[k]) begin
+      bit half;
+      half = (r.flits == 2) ? k[0] : r.flit.addr[5];
+      for (int other = 0; other < 4; other++) begin
+        logic [7:0] strobes;
+        strobes = (4 * half + other == word) ? 8'hFF : r.wbe[32 * half + 8 * other +: 8];
+        check(r.w[k].strb[8 * other +: 8] == strobes,
+              $sformatf("%s: the model predicts strobes %h for word %0d, expected %h", r.describe(),
+                        r.w[k].strb[8 * other +: 8], 4 * half + other, strobes));
+      end
+    end
+  endfunction
+
+  // Byte enables of the upset word
+  localparam logic [7:0] partial_enables[4] = '{8'h01, 8'h3C, 8'hFE, 8'h5A};
+
+  // Single upsets: side, data, side, check
+  localparam int partial_upset_bit[4] = '{66, 31, 71, 77};
+
+  task automatic test_poison_upsets();
+    snb_ref_req  w;
+    snb_ref_req  r;
+    snb_ref_req  group[$];
+    logic [47:0] line;
+    int          word;
+
+    // Poison on each word with each two-bit pattern, write buffer
+    clear_error_registers("two-bit upsets in poisoned write words");
+    for (int index = 0; index < 32; index++) begin
+      word = index / 4;
+      w = sb.make_write(random_line(4'h1), 3'd6,
+                        $sformatf("Poison on word %0d with two-bit pattern %0d", word, index % 4));
+      w.reverse_data = index[1];
+      w.wpoison      = 8'(1 << word);
+      upset_line(w, word, index % 4, (word + index) % 4);
+      send(w);
+      group.push_back(w);
+    end
+    wait_idle(4000, "two-bit upsets in poisoned write words");
+    foreach (group[index]) begin
+      expect_poisoned(group[index], index / 4, 1);
+    end
+    read_error_registers("two-bit upsets in poisoned write words");
+
+    // Memory poison on each word with each two-bit pattern, read buffer
+    // ERR_ADDR names the last read that returned an uncorrectable word, and
+    // reads of different lines complete in any order, so the last read goes
+    // alone.
+    clear_error_registers("two-bit upsets in poisoned read words");
+    group.delete();
+    for (int index = 0; index < 32; index++) begin
+      word = index / 4;
+      line = random_line(4'h1);
+      sb.model.preload_poison(line[47:6], 8'(1 << word));
+      u_mem.preload_poison({line[47:6], 1'(word / 4)}, 4'(1 << (word % 4)));
+      r = sb.make_read(line | 48'(32 * ((index / 2) % 2) + 8 * ((word + index) % 4)), 3'd6,
+                       $sformatf("memory poison on word %0d with two-bit pattern %0d", word, index % 4));
+      upset_line(r, word, index % 4, (word + index) % 4);
+      if (index == 31) begin
+        wait_idle(4000, "two-bit upsets in poisoned read words");
+      end
+      send(r);
+      group.push_back(r);
+    end
+    wait_idle(1000, "last read with a poisoned two-bit word");
+    foreach (group[index]) begin
+      expect_poisoned(group[index], index / 4, 1);
+    end
+    read_error_registers("two-bit upsets in poisoned read words");
+
+    // Poisoned words without upsets, alone
+    clear_error_registers("poisoned words without upsets");
+    w = sb.make_write(random_line(4'h1), 3'd6, "Poison on words 1 and 6, DataCheck error in word 3, no upsets");
+    w.wpoison    = 8'b0100_0010;
+    w.wbad_check = 64'h0000_0000_0400_0000;
+    send(w);
+    line = random_line(4'h1);
+    sb.model.preload_poison(line[47:6], 8'b0010_0100);
+    u_mem.preload_poison({line[47:6], 1'b0}, 4'b0100);
+    u_mem.preload_poison({line[47:6], 1'b1}, 4'b0010);
+    r = sb.make_read(line | 48'h30, 3'd6, "memory poison on words 2 and 5, no upsets");
+    send(r);
+    wait_idle(1000, "poisoned words without upsets");
+    expect_poisoned(w, 1, 0);
+    expect_poisoned(w, 3, 0);
+    expect_poisoned(w, 6, 0);
+    check(w.rsp.size() == 2 && w.rsp[1].value.resp_err == RESPERR_OK,
+          $sformatf("%s: the model predicts an error in a write without upsets", w.describe()));
+    expect_poisoned(r, 2, 0);
+    expect_poisoned(r, 5, 0);
+    read_error_registers("poisoned words without upsets");
+
+    // Poisoned words without upsets beside corrected words
+    clear_error_registers("poisoned words without upsets beside single upsets");
+    w = sb.make_write(random_line(4'h1), 3'd6, "Poison on words 0 and 5 without upsets, single upsets elsewhere");
+    w.wpoison      = 8'b0010_0001;
+    w.reverse_data = 1;
+    for (int other = 0; other < 8; other++) begin
+      if (!w.wpoison[other]) begin
+        w.upset[other] = single_upset(upset_bit[5 + 2 * other]);
+      end
+    end
+    send(w);
+    line = random_line(4'h1);
+    sb.model.preload_poison(line[47:6], 8'b0001_1000);
+    u_mem.preload_poison({line[47:6], 1'b0}, 4'b1000);
+    u_mem.preload_poison({line[47:6], 1'b1}, 4'b0001);
+    r = sb.make_read(line | 48'h18, 3'd6,
+                     "memory poison on words 3 and 4 without upsets, single upsets in words 0 to 2");
+    for (int other = 0; other < 3; other++) begin
+      r.upset[other] = single_upset(upset_bit[1 + 5 * other]);
+    end
+    send(r);
+    wait_idle(1000, "poisoned words without upsets beside single upsets");
+    expect_poisoned(w, 0, 0);
+    expect_poisoned(w, 5, 0);
+    expect_poisoned(r, 3, 0);
+    expect_poisoned(r, 4, 0);
+    read_error_registers("poisoned words without upsets beside single upsets");
+
+    // DataCheck errors with two-bit upsets
+    clear_error_registers("two-bit upsets in DataCheck error words");
+    group.delete();
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      word = (3 * pattern + 1) % 8;
+      if (pattern == 3) begin
+        w = sb.make_ptl(random_line(4'h1), 3'd5, 0,
+                        $sformatf("one flit, DataCheck error in word %0d with two-bit pattern %0d", word, pattern));
+      end else begin
+        w = sb.make_write(random_line(4'h1), 3'd6,
+                          $sformatf("DataCheck error in word %0d with two-bit pattern %0d", word, pattern));
+        w.reverse_data = pattern[0];
+      end
+      w.wbad_check  = 64'(1) << (8 * word + 2 * pattern + 1);
+      w.upset[word] = double_upset(pattern);
+      send(w);
+      group.push_back(w);
+    end
+    wait_idle(1000, "two-bit upsets in DataCheck error words");
+    foreach (group[pattern]) begin
+      expect_poisoned(group[pattern], (3 * pattern + 1) % 8, 1);
+    end
+    cfg_write(12'h008, 64'h2, 8'h01, "inject two bits ahead of a DataCheck error in word 0");
+    w = sb.make_ptl(random_line(4'h1), 3'd5, 0, "DataCheck error in word 0 and a write-buffer two-bit error");
+    w.wbad_check = 64'h0000_0000_0000_0020;
+    send(w);
+    wait_idle(1000, w.label);
+    expect_poisoned(w, 0, 1);
+    read_error_registers("two-bit upsets in DataCheck error words");
+
+    // Write-buffer rows reused at once after poisoned lines
+    // The clean writes follow with no pause, and enough of them that every
+    // tracker of a poisoned line is taken again.
+    clear_error_registers("clean writes in the rows of poisoned lines");
+    group.delete();
+    for (int index = 0; index < 4; index++) begin
+      w = sb.make_write(random_line(4'h1), 3'd6, $sformatf("poisoned line %0d ahead of clean writes", index));
+      if (index == 3) begin
+        w.wbad_check = 64'h8040_2010_0804_0201;
+      end else begin
+        w.wpoison = 8'hFF;
+      end
+      w.reverse_data = index[0];
+      send(w);
+      group.push_back(w);
+    end
+    for (int index = 0; index < 40; index++) begin
+      if (index % 5 == 4) begin
+        w = sb.make_ptl(random_line(4'h1) | (index[1] ? 48'h20 : 48'h00), 3'd5, 0,
+                        "clean flit with a single upset in each word");
+      end else begin
+        w = sb.make_write(random_line(4'h1), 3'd6, "clean line with a single upset in each word");
+        w.reverse_data = index[0];
+      end
+      for (int other = 0; other < 8; other++) begin
+        w.upset[other] = single_upset(upset_bit[(index + 2 * other) % UPSET_BITS]);
+      end
+      send(w);
+      group.push_back(w);
+    end
+    wait_idle(4000, "clean writes in the rows of poisoned lines");
+    for (int index = 0; index < 4; index++) begin
+      bit reused;
+      reused = 0;
+      for (int later = index + 1; later < group.size(); later++) begin
+        reused = reused || (group[later].has_dbid && group[later].dbid == group[index].dbid);
+      end
+      check(reused, $sformatf("%s: no later write took DBID %0d", group[index].describe(), group[index].dbid));
+    end
+    read_error_registers("clean writes in the rows of poisoned lines");
+
+    // Partial writes with one uncorrectable word
+    // The upset word leaves with every strobe set whatever its byte enables,
+    // and its clean neighbours with their own. From shape 2 on, the
+    // neighbours also take a single upset in a byte enable, which is corrected.
+    clear_error_registers("partial writes with an uncorrectable word");
+    group.delete();
+    for (int index = 0; index < 16; index++) begin
+      int          kind;
+      int          shape;
+      int          pattern;
+      int          half;
+      int          first_byte;
+      logic [7:0]  enables;
+      string       kind_name[4] = '{"two-bit upset, clean", "two-bit upset, Poison",
+                                    "single upset, Poison", "single upset, DataCheck error"};
+
+      kind    = index % 4;
+      shape   = index / 4;
+      pattern = (index + shape) % 4;
+      word    = (3 * index + shape) % 8;
+      half    = word / 4;
+      enables = (kind == 0 && shape == 3) ? 8'h00 : partial_enables[pattern];
+      if (shape == 0 || shape == 3) begin
+        w = sb.make_ptl(random_line(4'h1) | 48'(32 * half), 3'd5, 0,
+                        $sformatf("partial flit, word %0d: %s, pattern %0d", word, kind_name[kind], pattern));
+      end else begin
+        w = sb.make_ptl(random_line(4'h1), 3'd6, 0,
+                        $sformatf("partial line, word %0d: %s, pattern %0d", word, kind_name[kind], pattern));
+        w.reverse_data = (shape == 2);
+      end
+
+      for (int other = 0; other < 8; other++) begin
+        if (w.flit.size == 3'd6 || other / 4 == half) begin
+          w.wbe[8 * other +: 8] = 8'($urandom);
+          if (other != word && shape >= 2) begin
+            w.upset[other] = single_upset(64 + (index + other) % 8);
+          end
+        end
+      end
+      w.wbe[8 * word +: 8] = enables;
+
+      case (kind)
+        0: w.upset[word] = double_upset(pattern);
+        1: begin
+          w.wpoison     = 8'(1 << word);
+          w.upset[word] = double_upset(pattern);
+        end
+        2: begin
+          w.wpoison     = 8'(1 << word);
+          w.upset[word] = single_upset(partial_upset_bit[pattern]);
+        end
+        default: begin
+          first_byte = 0;
+          while (!enables[first_byte]) begin
+            first_byte++;
+          end
+          w.wbad_check  = 64'(1) << (8 * word + first_byte);
+          w.upset[word] = single_upset(partial_upset_bit[pattern]);
+        end
+      endcase
+      send(w);
+      group.push_back(w);
+    end
+    wait_idle(4000, "partial writes with an uncorrectable word");
+    foreach (group[index]) begin
+      expect_poisoned(group[index], (3 * index + index / 4) % 8, 1);
+      expect_strobes(group[index], (3 * index + index / 4) % 8);
+    end
+    read_error_registers("partial writes with an uncorrectable word");
+
+    check(snb_upset_pkg::armed.size() == 0,
+          $sformatf("%0d armed upsets were never written", snb_upset_pkg::armed.size()));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // DataCheck errors in bytes without BE
+  // --------------------------------------------------------------------------
+
+  // A DataCheck error poisons its word whatever the byte's BE, and the flit
+  // counts in DCHK_COUNT. Comp still follows BRESP. Each entry is the byte
+  // of one line that carries the error, with its BE cleared.
+  localparam int masked_byte[6] = '{14, 23, 39, 63, 5, 9};
+
+  function automatic void expect_word_poisoned(snb_ref_req r, int bad);
+    int beat;
+    beat = (r.flits == 2) ? bad / 32 : 0;
+    check(r.w.size() > beat && r.w[beat].user[(bad / 8) % 4],
+          $sformatf("%s: the model does not predict word %0d as poisoned", r.describe(), bad / 8));
+  endfunction
+
+  task automatic test_datacheck_without_be();
+    snb_ref_req  w;
+    snb_ref_req  group[$];
+    int          bad;
+
+    // Cancelled flits are not checked
+    clear_error_registers("cancelled writes with DataCheck errors");
+    w = sb.make_ptl(random_line(4'h1) | 48'h20, 3'd5, 1, "cancelled flit with every DataCheck bit inverted");
+    w.cancel     = 1;
+    w.wbad_check = '1;
+    send(w);
+    w = sb.make_write(random_line(4'h1), 3'd6, "cancelled line with every DataCheck bit inverted");
+    w.cancel       = 1;
+    w.reverse_data = 1;
+    w.wbad_check   = '1;
+    send(w);
+    w = sb.make_cfg_write(12'h038, 64'h0F0F_0F0F_F0F0_F0F0, 8'hFF, "cancelled window write with DataCheck errors");
+    w.cancel     = 1;
+    w.wbad_check = 64'h0000_0000_FF00_0000;
+    send(w);
+    wait_idle(1000, "cancelled writes with DataCheck errors");
+    read_error_registers("cancelled writes with DataCheck errors");
+
+    // Byte 3 without BE in flit 0, flit 1 clean, alone
+    clear_error_registers("a DataCheck error in byte 3 without BE");
+    w = sb.make_ptl(random_line(4'h1), 3'd6, 0, "line, DataCheck error in byte 3 without BE");
+    w.wbe[3]        = 1'b0;
+    w.wbad_check[3] = 1'b1;
+    send(w);
+    wait_idle(1000, w.label);
+    expect_word_poisoned(w, 3);
+    read_error_registers("a DataCheck error in byte 3 without BE");
+    send(sb.make_read({w.flit.addr[47:6], 6'h0}, 3'd6, "read back of a DataCheck error without BE"));
+    wait_idle(1000, "read back of a DataCheck error in byte 3 without BE");
+
+    // Other words and shapes
+    // Word 2 goes without any BE, and so does flit 0 of the last write. The
+    // write with byte 63 also has an error in an enabled byte of flit 0.
+    clear_error_registers("DataCheck errors in bytes without BE");
+    group.delete();
+    foreach (masked_byte[index]) begin
+      bad = masked_byte[index];
+      case (index)
+        2: begin
+          w = sb.make_ptl(random_line(4'h1) | 48'h20, 3'd5, 0,
+                          $sformatf("one flit, DataCheck error in byte %0d without BE", bad));
+        end
+        4: begin
+          w = sb.make_ptl(random_line(REGION_SLVERR), 3'd6, 0,
+                          $sformatf("SLVERR line, DataCheck error in byte %0d without BE", bad));
+        end
+        default: begin
+          w = sb.make_ptl(random_line(4'h1), 3'd6, 0,
+                          $sformatf("line, DataCheck error in byte %0d without BE", bad));
+          w.reverse_data = !index[0];
+        end
+      endcase
+      w.wbe[bad]        = 1'b0;
+      w.wbad_check[bad] = 1'b1;
+      if (index == 1) begin
+        w.wbe[16 +: 8] = 8'h00;
+      end
+      if (index == 5) begin
+        w.wbe[31:0] = '0;
+      end
+      if (index == 3) begin
+        w.wbad_check[10] = 1'b1;
+      end
+      send(w);
+      group.push_back(w);
+    end
+    wait_idle(2000, "DataCheck errors in bytes without BE");
+    foreach (group[index]) begin
+      expect_word_poisoned(group[index], masked_byte[index]);
+    end
+    read_error_registers("DataCheck errors in bytes without BE");
+
+    foreach (group[index]) begin
+      send(sb.make_read({group[index].flit.addr[47:6], 6'h0}, 3'd6, "read back of a DataCheck error without BE"));
+    end
+    wait_idle(1000, "read back of DataCheck errors without BE");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Write-buffer injection set again beside its carrier
+  // --------------------------------------------------------------------------
+
+  // The injection goes to word 0 of the next flit written after the window
+  // write that sets it, and the field then clears. The carrier's flit is in
+  // cycle N. The setting flit of the second injection follows in cycle
+  // N + setting_gap, and the target's first flit setting_gap + target_gap
+  // cycles after N.
+  task automatic inject_again(int shape, int setting_gap, int target_gap);
+    snb_ref_req first;
+    snb_ref_req carrier;
+    snb_ref_req second;
+    snb_ref_req target;
+    snb_ref_req group[$];
+    dat_flit_t  flits[$];
+    int         gaps[$];
+    string      label;
+
+    label = $sformatf("injection set again %0d cycles after its carrier, target %0d cycles later, shape %0d",
+                      setting_gap, target_gap, shape);
+    clear_error_registers(label);
+    first  = sb.make_cfg_write(12'h008, 64'h2, 8'h01, "ECC_INJECT[1:0] set to 2 ahead of the carrier");
+    second = sb.make_cfg_write(12'h008, 64'h2, 8'h01, "ECC_INJECT[1:0] set to 2 beside the carrier");
+
+    // Shape 0: two full lines, lower flits first
+    // Shape 1: a one-flit carrier, and a partial target with its upper flit first
+    // Shape 2: a full carrier with its upper flit first, and a one-flit target
+    case (shape)
+      0: begin
+        carrier = sb.make_write(random_line(4'h1), 3'd6, "carrier of the first injection");
+        target  = sb.make_write(random_line(4'h1), 3'd6, "target of the second injection");
+      end
+      1: begin
+        carrier = sb.make_ptl(random_line(4'h1) | 48'h20, 3'd5, 0, "one-flit carrier of the first injection");
+        target  = sb.make_ptl(random_line(4'h1), 3'd6, 1, "partial target of the second injection, upper flit first");
+        target.reverse_data = 1;
+        target.wbe[32 +: 8] = 8'h3C;
+      end
+      default: begin
+        carrier = sb.make_write(random_line(4'h1), 3'd6, "carrier of the first injection, upper flit first");
+        carrier.reverse_data = 1;
+        target  = sb.make_ptl(random_line(4'h1), 3'd5, 0, "one-flit partial target of the second injection");
+        target.wbe[7:0] = 8'h81;
+      end
+    endcase
+
+    group = '{first, carrier, second, target};
+    foreach (group[k]) begin
+      group[k].hold_data = 1;
+      send(group[k]);
+    end
+    wait_dbids(group, 400, label);
+
+    flits.delete();
+    gaps.delete();
+    flits.push_back(sb.data_flit(first, 1'b0));
+    gaps.push_back(0);
+    flits.push_back(sb.data_flit(carrier, sb.model.first_flit_half(carrier)));
+    gaps.push_back(shape == 1 ? 1 : 4);
+    flits.push_back(sb.data_flit(second, 1'b0));
+    gaps.push_back(setting_gap);
+    flits.push_back(sb.data_flit(target, sb.model.first_flit_half(target)));
+    gaps.push_back(target_gap);
+    if (target.flits == 2) begin
+      flits.push_back(sb.data_flit(target, !sb.model.first_flit_half(target)));
+      gaps.push_back(1);
+    end
+    if (carrier.flits == 2) begin
+      flits.push_back(sb.data_flit(carrier, !sb.model.first_flit_half(carrier)));
+      gaps.push_back(1);
+    end
+    send_timed(flits, gaps, label);
+    foreach (group[k]) begin
+      group[k].hold_data = 0;
+    end
+
+    wait_idle(1000, label);
+    foreach (group[k]) begin
+      check(group[k].data_flits_sent == group[k].flits,
+            $sformatf("%s: %0d of %0d data flits seen", group[k].describe(), group[k].data_flits_sent,
+                      group[k].flits));
+    end
+    check(carrier.rsp.size() == 2 && carrier.rsp[1].value.resp_err == RESPERR_DERR
+          && target.rsp.size() == 2 && target.rsp[1].value.resp_err == RESPERR_DERR,
+          $sformatf("%s: the model does not predict both injections", label));
+    read_error_registers(label);
+  endtask
+
+  task automatic test_inject_set_again();
+    snb_ref_req w;
+
+    // Setting flit two cycles after the carrier, then in the next cycle
+    inject_again(0, 2, 1);
+    inject_again(0, 1, 1);
+    inject_again(1, 1, 1);
+    inject_again(2, 1, 1);
+
+    // Target several cycles after the setting flit
+    inject_again(0, 1, 6);
+    inject_again(2, 1, 9);
+
+    // The field works again afterwards without a write of 0
+    clear_error_registers("injection after the injections set again");
+    cfg_write(12'h008, 64'h2, 8'h01, "inject two bits after the injections set again");
+    w = sb.make_write(random_line(4'h1), 3'd6, "write that takes the injection after those set again");
+    send(w);
+    wait_idle(1000, w.label);
+    read_error_registers("injection after the injections set again");
   endtask
 
   // --------------------------------------------------------------------------

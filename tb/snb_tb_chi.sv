@@ -55,6 +55,14 @@ module snb_tb_chi
   dat_flit_t   dat_queue[$];
   snb_ref_req  sent_queue[$];
 
+  // Data flits at set spacings, ahead of dat_queue
+  // Flit k leaves timed_gap[k] cycles after the timed flit before it, and
+  // timed_cycle records the cycle each one was driven.
+  dat_flit_t   timed_queue[$];
+  int          timed_gap[$];
+  longint      timed_cycle[$];
+  longint      timed_since     = 0;
+
   int          rxreq_credits   = 0;
   int          rxdat_credits   = 0;
   int          rxreq_peak      = 0;
@@ -112,6 +120,8 @@ module snb_tb_chi
       req_queue.delete();
       dat_queue.delete();
       sent_queue.delete();
+      timed_queue.delete();
+      timed_gap.delete();
     end else begin
       cycle++;
 
@@ -168,7 +178,15 @@ module snb_tb_chi
         end else if (req_queue.size() > 0 && !req_pause) begin
           rxreq_starved++;
         end
-        if (dat_queue.size() > 0 && rxdat_credits > 0) begin
+        timed_since++;
+        if (timed_queue.size() > 0 && timed_since >= longint'(timed_gap[0]) && rxdat_credits > 0) begin
+          rxdat_flitv <= 1'b1;
+          rxdat_flit  <= timed_queue.pop_front();
+          rxdat_credits--;
+          void'(timed_gap.pop_front());
+          timed_cycle.push_back(cycle);
+          timed_since = 0;
+        end else if (dat_queue.size() > 0 && rxdat_credits > 0) begin
           rxdat_flitv <= 1'b1;
           rxdat_flit  <= dat_queue.pop_front();
           rxdat_credits--;

@@ -145,10 +145,10 @@ package snb_tb_pkg;
     endfunction
 
     // A single-bit upset in a word that is already poisoned leaves an even,
-    // nonzero syndrome, so it is uncorrectable (interface section 5.4). The
-    // model predicts that outcome for a double-bit injection only, so an
+    // nonzero syndrome, so it is uncorrectable (interface section 5.4). An
     // armed single-bit injection that will land on a poisoned word 0 is
-    // handed to the model as a double-bit one.
+    // handed to the model as a double-bit one. A DataCheck error poisons its
+    // word whatever the byte's BE.
     function void upset_on_poison(snb_ref_req r);
       kind_t kind;
       bit    half;
@@ -157,7 +157,7 @@ package snb_tb_pkg;
       if (kind == KIND_WRITE && !r.cancel && model.cfg_reg[1][1:0] == 2'd1) begin
         r.flits  = (r.flit.size == 3'd6) ? 2 : 1;
         half     = model.first_flit_half(r);
-        poisoned = r.wpoison[4*half] || (r.wbad_check[32*half +: 8] & r.wbe[32*half +: 8]) != '0;
+        poisoned = r.wpoison[4*half] || r.wbad_check[32*half +: 8] != '0;
         if (poisoned) begin
           model.cfg_reg[1][1:0] = 2'd2;
         end
@@ -260,7 +260,7 @@ package snb_tb_pkg;
         f.opcode     = DAT_WRITEDATACANCEL;
         f.data       = {8{32'hCA9C_E11E}};
         f.be         = '0;
-        f.data_check = data_check(f.data);
+        f.data_check = data_check(f.data) ^ r.wbad_check[32*half +: 32];
         return f;
       end
       f.opcode     = DAT_NCBWRDATA;
@@ -356,7 +356,11 @@ package snb_tb_pkg;
         fail($sformatf("TXRSP for %s: got %s, expected %s", r.describe(), rsp_text(f),
                        index < r.rsp_total() ? rsp_text(r.failed ? r.fail_rsp[index].value : r.rsp[index].value)
                                              : "no further response"));
-        return;
+        // A wrong field in a response of the expected opcode is reported
+        // once, and the response still counts, so that no stall follows
+        if (index >= r.rsp_total() || f.opcode != e.value.opcode) begin
+          return;
+        end
       end
       r.rsp_seen++;
 
@@ -436,7 +440,9 @@ package snb_tb_pkg;
           fail($sformatf("TXDAT flit %0d for %s: no further flit expected, got %s", index, r.describe(),
                          dat_text(f)));
         end
-        return;
+        if (index >= r.dat_total() || f.opcode != e.value.opcode || f.data_id != e.value.data_id) begin
+          return;
+        end
       end
       r.dat_seen++;
 
