@@ -185,30 +185,26 @@ pessimistic by the 3 mW a register file that it adds.
   (r17, r18), and drive strengths chosen from each PLL pin to the output
   with a port buffer (commit bf95452), which leave 0.5 to 1.8 ps of
   distortion that moves with the wires by as much.
-- A poisoned word that takes a two-bit injected upset loses its poison: the
-  syndrome 0x7F becomes 0x62, the column of data bit 31, and is corrected
-  as a single-bit error, so W carries `axi_wuser` 0 with Comp OK and TXDAT
-  carries Poison 0. This breaks interface sections 4.4, 4.5 and 5.2. The
-  test (`+test=errors +double_upset`) fails on the design and is kept out
-  of the run list, so that bench, coverage and mutants go on judging the
-  other runs. The fix is a functional ECO of this release: the patch
-  `eco/poison_mark.patch` (specification section 4.6) keeps a poison mark
-  per word per row in flops beside the write buffer's macros, and stores a
-  poisoned read-buffer word with its DataCheck bits inverted. The ECO
-  configuration `signoff/snb_eco.toml` runs the test in its bench, and the
-  patched RTL passes it there; no ECO database has yet passed the timing
-  steps of the stage (see `eco/README.rst` and `runs/r32_eco.rst`).
+- The write rate at an AXI B latency of 63 cycles misses the requirement:
+  2.610 cycles per line against 2.0 (goal
+  `bench_write_cycles_per_line_b63`, testbench run `write_hold63`, first
+  stream). Under full write load all 32 write trackers are busy, so a line
+  takes the tracker hold over 32, and at that latency a write holds its
+  tracker 83.3 cycles. Full rate there needs more DBIDs than trackers, an
+  interface change that is not built (specification section 8.2).
 - The `mesh_clk` skew meets 80 ps with 3.0 ps to spare at SS (77.0 ps in
   r27). The ECO trim holds a 2 ps guard, and the routes of later ECO steps
   took 0.9 ps of it on the r23 database (r26), so a larger ECO may need a
   wider guard.
 - The write rate at a 63-cycle tracker hold is met with no margin. Under
   full load every tracker is busy, so the hold reads 32 times the cycles
-  per line: 2.000 at B latency 40 (hold 63.67), 2.002 at 41 when its
+  per line: 2.000 at AXI B latency 40 (hold 63.67), 2.002 at 41 when its
   stream runs alone. At 800 MHz the AXI W channel limits writes to 2.5
-  `mesh_clk` cycles per line at any B latency. At an AXI B latency of 63
-  cycles a line takes 2.610 cycles, which needs more DBIDs than trackers
-  (specification section 8.2).
+  `mesh_clk` cycles per line at any B latency.
+- The reference model counts no DataCheck error on a window write, while
+  the RTL counts one in DCHK_COUNT as for any other data flit except
+  WriteDataCancel (interface specification, section 4.5). No test sends a
+  window write with a bad DataCheck, so the difference is not exercised.
 - The mutant draw passes at its bar (28 of 30, control 19 of 20). The two
   survivors of all modules cannot be seen at the ports: the write-header
   read enable (a read that no output uses) and the run term of the
