@@ -161,7 +161,7 @@ The findings are listed below.
      FIFO gates the read                                 has crossed the request FIFO. The
                                                          crossing's reason is corrected
 26   The two-upset run never read the error    medium    The two-upset groups of the         Testbench run ``errors``, two-upset groups:
-     registers after its cases, so reverting             ``errors`` run read CE_COUNT,       passed on the reviewed RTL (406 requests).
+     registers after its cases, so reverting             ``errors`` run read CE_COUNT,       passed.
      the flag's CE or UE term of the read                UE_COUNT and ERR_STATUS after each  Each counter term of the flag reverted in
      buffer still passed                                 group, for every word position and  turn: the read buffer's CE and UE terms and
                                                          upset pattern in both buffers       the write buffer's UE term fail the run. The
@@ -169,8 +169,8 @@ The findings are listed below.
                                                                                              since CE_COUNT counts read-buffer
                                                                                              corrections only, so no test can see it
 27   An uncorrectable write word leaves with   medium    Interface section 5.2 states that   Testbench run ``errors`` with 16 partial
-     every strobe set, while interface                   such a word leaves with all eight   writes, one uncorrectable word each: passed
-     section 5.2 gives the flit's byte                   strobes set, and the reference      on the reviewed RTL (427 requests). With a
+     every strobe set, while interface                   such a word leaves with all eight   writes, one uncorrectable word each: passed.
+     section 5.2 gives the flit's byte                   strobes set, and the reference      With a
      enables and the reference model                     model predicts them                 model that predicts the flit's BE the run
      predicts them. A partial poisoned write                                                 fails (34 errors, strobes ``769968ff``
      with two upsets fails (strobes                                                          against ``76996801``)

@@ -38,11 +38,16 @@ def main():
     # The layer map's LEF paths are taken from the DEF's folder, so each LEF
     # is named relative to it. Named from elsewhere, KLayout drops every via
     # of the DEF with a warning only.
-    def_dir = os.path.dirname(os.path.abspath(args.def_file))
     tech = db.Technology()
     tech.load(os.path.join(PLATFORM, "KLayout", "asap7.lyt"))
     options = tech.load_layout_options
-    options.lefdef_config.lef_files = [os.path.relpath(path, def_dir) for path in lef_files()]
+    # Absolute paths: KLayout 0.30.12 no longer resolves them from the DEF's
+    # folder, and a macro without its LEF is placed without its height, so
+    # every flipped row lands one row low.
+    missing = [path for path in lef_files() if not os.path.isfile(path)]
+    if missing:
+        sys.exit(f"gds: missing LEF {', '.join(missing)}")
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_files()]
     options.lefdef_config.read_lef_with_def = False
 
     # DEF, then the cells' own layout
@@ -65,6 +70,27 @@ def main():
 
     errors = 0
     allowed = re.compile(args.allow_empty)
+
+    # A cell flipped by FS must sit in its own row, which needs its LEF size
+    with open(args.def_file) as def_text:
+        units = 1000
+        flipped = None
+        for line in def_text:
+            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) FS", line)
+            if match:
+                flipped = match.groups()
+                break
+    if flipped is None:
+        sys.exit(f"gds: no FS cell found in {args.def_file}")
+    name, master, x, y = flipped[0], flipped[1], int(flipped[2]) / units, int(flipped[3]) / units
+    bottoms = [inst.dbbox().bottom for inst in out_top.each_inst()
+               if inst.cell.name == master and abs(inst.dbbox().left - x) < 0.06]
+    if not any(abs(bottom - y) < 0.06 for bottom in bottoms):
+        print(f"gds: ERROR {name} ({master}, FS) is not in its row at {x} {y} um; were the LEF files read?")
+        errors += 1
     for cell in out.each_cell():
         if cell.cell_index() != out_top.cell_index() and cell.is_empty():
             if allowed.fullmatch(cell.name):
