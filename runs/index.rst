@@ -31,7 +31,8 @@ routed database; r32b's slack and hold are on its extracted wires with SS
 and FF loaded in high mode. r32c is the first timing step on it: slack
 after its repair and before its route, markers after its third and last
 route attempt. r33 is a clean clone of cae5fdc, stopped before its detailed
-route.
+route. r34 builds the mended RTL of release 1.3 from an empty build and
+gives the sign-off command's slack as r27 does.
 
 ========  =================  ============  ===========  =========  ======  ========  ======  ===============  ===================================
 Run       RTL commit         Stage         WNS (ps)     TNS (ns)   Hold    Overflow  DRC     Cells / insts    Record
@@ -82,6 +83,7 @@ r32a      cae5fdc (r31d db)  mend          n/a          n/a        n/a     n/a  
 r32b      cae5fdc (r32a db)  mend          -221.3       -13.39     -6.9    n/a       0       +6,326 -943      r32_eco.rst
 r32c      cae5fdc (r32b db)  ECO step 1    +10.1 pre    0.00 pre   +20.6   n/a       109     +45 new cells    r32_eco.rst
 r33       cae5fdc clean      global route  n/a          n/a        n/a     n/a       n/a     n/a              r32_eco.rst
+r34       91bbf19            release 1.3   +19.3        0.00       +3.7    0         0       90,461 placed    r34_release.rst
 ========  =================  ============  ===========  =========  ======  ========  ======  ===============  ===================================
 
 Stage times are given below in seconds of wall clock. r19 and r20 ran

@@ -12,8 +12,8 @@ and the hand-off views in [doc/views.rst](doc/views.rst).
 
 ![snb after routing](doc/images/snb_route.png)
 
-The picture shows the released L of 263.52 by 131.76 um after the detailed
-route and the ECO stage of run r27 (commit d1806a0, fill left out).
+The picture shows the L of 263.52 by 131.76 um after the detailed route
+and the ECO stage of run r34 (commit 91bbf19, fill left out).
 The read buffers form a row in the west body, the read-header and
 request-FIFO macros sit at the inner corner and the write buffers run along
 the east arm. The CHI pins are on
@@ -21,111 +21,114 @@ the north edge and the AXI pins on the notch.
 
 ## 1 Status
 
-snb is not signed off. Release 1.2 (commit d1806a0, run r27) stays the
-hand-off until a layout of the current RTL is signed off. The sign-off
-command passed on release 1.2 (**SIGNOFF PASS**, 28 checks passed, six not
-applicable), with the misses listed in section 7.
+snb is not signed off. Release 1.3 is the hand-off: the database of run
+r34, built from commit 91bbf19 in one make from an empty build folder.
+Its sign-off run gives **SIGNOFF OPEN** (27 checks passed, six not
+applicable), and the one open item is the goal
+`bench_write_cycles_per_line_b63` (2.610 against 2.0), which stands in
+`signoff/pending`. The own checks give 5 passed and 1 failed, `clk_mux`
+(468.4 ps against 469 ps). Both misses are in section 7.
 
-The RTL at this commit carries three mends of the write buffer, which
-release 1.2 lacks: an injection set in the cycle after the flit that took
-the previous one is no longer lost (interface specification, section 6), a
-DataCheck error in a byte whose BE is 0 now poisons its word (section 4.5),
-and a poisoned word keeps its poison through a two-bit upset (section 5.4,
-specification section 4.6). The layout of this RTL is release 1.3 once it
-is signed off. Until then the figures below are those of release 1.2.
+Release 1.3 carries three mends of the write buffer that release 1.2
+lacks. An injection set in the cycle after the flit that took the previous
+one is kept (interface specification, section 6), a DataCheck error in a
+byte whose BE is 0 poisons its word (section 4.5), and a poisoned word
+keeps its poison through a two-bit upset (section 5.4, specification
+section 4.6). The testbench run `errors` checks all three, and each new
+test fails on the RTL with its own fault put back.
 
 The functional ECO that was to carry the poison mark into the database of
 release 1.2 (`eco/README.rst`, runs r29 to r32) is outside the build and
-CI. It runs at commit 5936467.
+CI. Its scripts and patch run at commit 5936467.
 
-The write rate at an AXI B latency of 63 cycles, 2.610 cycles per line
-against 2.0 (goal `bench_write_cycles_per_line_b63`), is not met and stands
-in `signoff/pending` (section 7).
-
-Release 1.2 is commit d1806a0. The figures of the release come from run
-r27 (runs/r27_release.rst), one `make SYNTH_THREADS=4 FLOW_THREADS=6
-ROUTE_THREADS=12 SIGNOFF_JOBS=10 signoff` from a clean clone of that
-commit with an empty build folder and an empty HOME, on this machine. It
-took 3 hours 9 minutes from synthesis to the end of the own checks.
+The figures of release 1.3 come from run r34 (runs/r34_release.rst):
+`make SYNTH_THREADS=4 FLOW_THREADS=6 ROUTE_THREADS=12 THREADS=6
+build/snb/final/snb.gds` from an empty build, 3 hours 3 minutes to the
+GDS. The GDS was then written again after a fix of `scripts/gds.py`
+(commit a374711), and `signoff run signoff/snb.toml --record -j 9` and
+`make own THREADS=4` ran side by side on it, the two steps of
+`make signoff`, which was not run as one command on this database.
+Release 1.2 (commit d1806a0, run r27) and the releases before it stay in
+the records.
 
 ## 2 Targets and results
 
-The targets and the results of the release are listed below. Every figure
-comes from run r27 (commit d1806a0) unless the run column names another.
+The targets and the results of release 1.3 are listed below. Every figure
+comes from run r34 (commit 91bbf19) unless the run column names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off run, all checks | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r27 |
-| Testbench, 12 runs | all pass | 12 of 12 pass (18 items) | r27 |
-| Read throughput (workload, B 40, R 60) | <= 2.0 cycles per line | 2.000 | r27, bench `workload` |
-| Write throughput (workload) | <= 2.0 cycles per line | 1.999 | r27, bench `workload` |
-| Write throughput at a 63-cycle tracker hold | <= 2.0 cycles per line | 2.000 at a hold of 63.67 cycles (AXI B latency 40), met with no margin | r27, bench `write_hold63` |
-| Write throughput at AXI B latency 63 | none, characterization | 2.610 | r27, bench `write_hold63` |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | r27 |
-| Coverage, lines / branches | 90% / 90% | 99.82% / 99.79% | r27 |
+| Sign-off run, all checks | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, goals open on `bench_write_cycles_per_line_b63` | r34 |
+| Testbench, 12 runs | all pass | 12 of 12 pass (18 items) | r34 |
+| Read throughput (workload, B 40, R 60) | <= 2.0 cycles per line | 2.000 | r34, bench `workload` |
+| Write throughput (workload) | <= 2.0 cycles per line | 1.999 | r34, bench `workload` |
+| Write throughput at a 63-cycle tracker hold | <= 2.0 cycles per line | 2.000 at a hold of 63.67 cycles (AXI B latency 40), met with no margin | r34, bench `write_hold63` |
+| Write throughput at AXI B latency 63 | <= 2.0 cycles per line | **2.610, not met** | r34, bench `write_hold63` |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | r34 |
+| Coverage, lines / branches | 90% / 90% | 99.82% / 99.80% | r34 |
 | One-cycle match and allocate | 1 `mesh_clk` cycle | assertion holds in every run | RTL assertion |
 | Completion to first data flit | <= 5 `mesh_clk` cycles | 4 cycles, assertion holds | RTL assertion |
-| Gate-level runs, synthesized and routed netlists | all pass | 24 of 24 | r27 |
-| Routed netlist against the RTL (sign-off rtl, equiv) | pass | pass | r27 |
-| Die outline | 263.52 by 131.76 um (34,722 um2) | 263.52 by 131.76 um, 34,721 um2 | r27 |
-| Starting utilization | 52% | 52.3% of the L; 61.0% after routing and fill | r27 |
-| Placed instances | about 48,000 planned | 90,285 cells after repair (81,239 synthesized) | r27 |
-| Setup at SS, all modes | met | +12.9 ps in high and low; +553.4 ps in shift | r27 |
-| Hold at SS, TT and FF, all modes | met | +6.3 ps in high and low at FF; +4.9 ps in shift at FF | r27 |
-| Recovery and removal | met | recovery +587 ps at SS; removal +24.8 ps in shift at FF | r27 |
-| Slew, capacitance, fanout, port buffers | <= 320 ps at every corner; a buffer at every port | slew at most 287.1 ps, capacitance at most 21.1 of 23.04 fF; every port buffered | r27 |
-| Clock insertion, `mesh_clk` / `mem_clk` | <= 350 / 400 ps | 290.1 / 291.7 ps at SS | r27 |
-| Skew per domain, SRAM pins included | <= 80 ps | 77.0 ps on `mesh_clk`, 70.6 ps on `mem_clk` (at SS) | r27 |
-| Mux narrowest pulse / switch time | >= 469 ps / <= 7.5 ns | **468.1 ps at SS, 468.8 ps at FF, open** / 4.99 ns | r27 |
-| No unknown control output after reset | none | none (18 passed) | r27, `tests/xprop` |
-| Scan shift through 16 chains | all pass | 16 chains, longest 972 flops | r27 |
-| SLVT share | <= 25% | 1.14% | r27 |
-| Global route overflow | 0 | 0 | r27 |
-| Detailed route markers | 0 | 0 (2,375 s); ECO routes 0 | r27 |
-| DRC | no class beyond a stock block's | pass | r27 |
-| LVS, routing shorts and opens | clean | pass | r27 |
-| Static IR drop per rail | <= 3% | 2.57% on VDD, 2.42% on VSS at TT | r27 |
-| Power, workload in high mode at TT | none | 188.5 mW (section 5) | r27 |
-| `make signoff` from a clean checkout | well inside one session | 3 hours 9 minutes in one make (2 h 33 min to the finished database, 27 min for the sign-off run, 10 min for the own checks) | r27 |
-| CI from an empty build | 20 minutes | 25 minutes (1,466 s) on this machine with an empty HOME, beside the release run of r27 at `-j 7`; 1,110 s alone for commit 9884d71; 871 s on the CI service for commit 1ff5f90 | commit d1806a0 |
+| Gate-level runs, synthesized and routed netlists | all pass | 24 of 24 | r34 |
+| Routed netlist against the RTL (sign-off rtl, equiv) | pass | pass | r34 |
+| Die outline | 263.52 by 131.76 um (34,722 um2) | 263.52 by 131.76 um, 34,721 um2 | r34 |
+| Starting utilization | 52% | 61.7% of the L after routing and fill | r34 |
+| Placed instances | about 48,000 planned | 90,461 cells after repair (82,409 synthesized) | r34 |
+| Setup at SS, all modes | met | +19.3 ps in high, +19.9 ps in low; +544.1 ps in shift | r34 |
+| Hold at SS, TT and FF, all modes | met | +9.7 ps in high and low at FF; +3.7 ps in shift at FF | r34 |
+| Recovery and removal | met | met (sign-off slack check passes; the margins were not read out for r34) | r34 |
+| Slew, capacitance, fanout, port buffers | <= 320 ps at every corner; a buffer at every port | met (sign-off electrical check, 19 of 19; the worst values were not read out for r34) | r34 |
+| Clock insertion, `mesh_clk` / `mem_clk` | <= 350 / 400 ps | 272.3 / 296.9 ps at SS | r34 |
+| Skew per domain, SRAM pins included | <= 80 ps | 67.8 ps on `mesh_clk`, 73.1 ps on `mem_clk` (at SS) | r34 |
+| Mux narrowest pulse / switch time | >= 469 ps / <= 7.5 ns | **468.4 ps at SS, open**; 469.0 ps at FF / 4.99 ns | r34 |
+| No unknown control output after reset | none | none (18 passed) | r34, `tests/xprop` |
+| Scan shift through 16 chains | all pass | 16 chains, longest 1,004 flops | r34 |
+| SLVT share | <= 25% | 1.34% | r34 |
+| Global route overflow | 0 | 0 | r34 |
+| Detailed route markers | 0 | 0 (2,836 s); ECO routes 0 | r34 |
+| DRC | no class beyond a stock block's | pass | r34 |
+| LVS, routing shorts and opens | clean | pass | r34 |
+| Static IR drop per rail | <= 3% | 2.57% at TT | r34 |
+| Power, workload in high mode at TT | none | 189.8 mW (section 5) | r34 |
+| `make signoff` from a clean checkout | well inside one session | not run as one command for release 1.3; from an empty build, 3 hours 3 minutes to the GDS, 31 minutes for the sign-off run at `-j 9` and 20 minutes for the own checks beside it (r34) | r34 |
+| CI from an empty build | 20 minutes | 18 minutes (1,069 s) for commit a621deb in a clean clone with an empty HOME, beside the ECO stage of r34 | commit a621deb |
 
 ## 3 Clock trees
 
-Clock insertion and skew of the released database in each mode, SRAM clock
-pins included, are given below (`make clock_report`, own check
-`clock_tree`, run r27). The limits are 350 ps of insertion on `mesh_clk`,
-400 ps on `mem_clk` and 80 ps of skew in each domain. In shift both domains
-run on `scan_clk`, which has no insertion limit.
+Clock insertion and skew of the database in each mode, SRAM clock pins
+included, are given below (own check `clock_tree`, run r34). The limits
+are 350 ps of insertion on `mesh_clk`, 400 ps on `mem_clk` and 80 ps of
+skew in each domain. In shift both domains run on `scan_clk`, which has no
+insertion limit.
 
-| Mode | Corner | `mesh_clk` insertion / skew (ps) | `mem_clk` insertion / skew (ps) | SRAM lead, mesh / mem (ps) |
-|---|---|---|---|---|
-| high | SS | 290.1 / 77.0 | 291.7 / 70.6 | 41.9 / 31.5 |
-| high | FF | 205.2 / 64.6 | 203.6 / 68.9 | 30.6 / 26.8 |
-| low | SS | 290.1 / 77.0 | 286.9 / 70.6 | 41.9 / 31.5 |
-| low | FF | 205.2 / 64.6 | 201.8 / 68.9 | 30.6 / 26.8 |
-| shift | SS | 389.6 / 77.0 | 336.7 / 70.6 | 41.9 / 31.5 |
-| shift | FF | 276.1 / 64.6 | 240.6 / 68.9 | 30.6 / 26.8 |
+| Mode | Corner | `mesh_clk` insertion / skew (ps) | `mem_clk` insertion / skew (ps) |
+|---|---|---|---|
+| high | SS | 272.3 / 67.8 | 296.9 / 73.1 |
+| high | FF | 188.8 / 51.3 | 202.6 / 65.2 |
+| low | SS | 272.3 / 67.8 | 291.7 / 73.1 |
+| low | FF | 188.8 / 51.3 | 200.2 / 65.2 |
+| shift | SS | 344.3 / 67.8 | 318.7 / 73.1 |
+| shift | FF | 245.5 / 51.3 | 230.1 / 65.2 |
 
-The SRAM clock taps are sized on global-route wires (estimate 74.9 ps on
-`mesh_clk` in r27), and the SS step of high mode in the ECO stage trims
-on the extracted wires any tap whose pin lies more than 78 ps before the
-latest register (runs/r26_tap_trim_trial.rst). In r27 no pin did, so the
-trim changed nothing; on the r23 database it took the `mesh_clk` skew from
-88.4 to 79.5 ps. Sign-off's clocks check, which judges the registers on
-port paths and leaves the SRAM pins out, passes in every mode and corner.
+The SRAM clock taps are sized on global-route wires, and the SS step of
+high mode in the ECO stage trims on the extracted wires any tap whose pin
+lies more than 78 ps before the latest register (runs/r26_tap_trim_trial.rst).
+In r34 the global-route sizing left the memory-side read clock of write
+buffer 4 96.9 ps early (estimate), and the trim took its tap from
+BUFx16f SLVT to BUFx4 LVT (184.4 to 221.7 ps). Sign-off's clocks check
+passes in every mode and corner.
 
 ## 4 Clock mux
 
 The clock mux netlist simulation (`tests/clk_mux/run.sh`, own check
-`clk_mux`) cuts the mux from the released database with its SPEF and
-switches set points both ways at 25 phase offsets and 8 select points in
-each direction, with resets at swept phases. Its results on r27 are listed
+`clk_mux`) cuts the mux from the database with its SPEF and switches set
+points both ways at 25 phase offsets and 8 select points in each
+direction, with resets at swept phases. Its results on r34 are listed
 below; the bar is 469 ps and 7.5 ns.
 
-| Corner | Narrowest pulse (ps) | `mem_pll_a` high / low (ps) | Duty-cycle distortion, `mem_pll_a` / `mem_pll_b` (ps) | Longest switch (ns) | Switches, errors |
-|---|---|---|---|---|---|
-| SS | **468.1** | 469.9 / 468.1 | 1.8 / 3.8 | 4.99 | 400, 0 |
-| FF | **468.8** | 469.2 / 468.8 | 0.5 / 1.3 | 4.81 | 400, 0 |
+| Corner | Narrowest pulse (ps) | `mem_pll_a` high / low (ps) | Duty-cycle distortion, `mem_pll_a` / `mem_pll_b` (ps) | Longest switch (ns) |
+|---|---|---|---|---|
+| SS | **468.4** | 469.6 / 468.4 | 1.1 / 3.0 | 4.99 |
+| FF | 469.0 | 469.0 / 469.0 | see `build/snb/own/clk_mux.log` | see log |
 
 The narrowest pulse is the low phase of `mem_pll_a` in steady state; no
 switch makes a narrower one.
@@ -135,17 +138,16 @@ switch makes a narrower one.
 Sign-off's power check runs the sustained workload (`+test=workload`) on
 the routed netlist with extracted parasitics, in high mode at TT, with
 `mesh_clk` at 1 ns and `mem_pll_a` at 0.938 ns, over 4,290.7 ns, with
-100% of 316,109 pins annotated. The block draws 188.5 mW (r27), split as
-listed below.
+all pins annotated. The block draws 189.8 mW (r34), split as listed
+below.
 
 | Part | Power (mW) |
 |---|---|
-| Register files, their Liberty views (16 macros) | 90.7 |
-| Register files, the power model of 3 mW per macro | 48.0 |
-| Registers | 21.3 |
-| Clock network | 14.7 |
+| Register files, Liberty views and the power model of 3 mW per macro (16 macros) | 138.7 |
+| Registers | 21.7 |
+| Clock network | 15.7 |
 | Combinational cells | 13.8 |
-| Total (internal 121.4, switching 16.8, leakage 2.2, model 48.0) | 188.5 |
+| Total (internal 122.7, switching 16.9, leakage 2.2, model 48.0) | 189.8 |
 
 The register-file figures are estimates. The locked configuration adds the
 3 mW power model of each macro to what its Liberty view gives, so each
@@ -174,8 +176,8 @@ section 5 is not a miss: the locked power table is stricter than the
 requirement, the drop passes under it, and the drop and power figures are
 pessimistic by the 3 mW a register file that it adds.
 
-- The clock mux's narrowest output pulse is 468.1 ps at SS and 468.8 ps at
-  FF with the routed delays of r27, against 469 ps, with no glitch in 400
+- The clock mux's narrowest output pulse is 468.4 ps at SS with the routed
+  delays of r34 (469.0 ps at FF), against 469 ps, with no glitch in 400
   switches at swept phases. It is the low phase of `mem_pll_a` in steady
   state. The bar is the half period of `mem_pll_a` itself. The high and
   low phases add up to the period, so both reach half of it only when the
@@ -192,10 +194,14 @@ pessimistic by the 3 mW a register file that it adds.
   takes the tracker hold over 32, and at that latency a write holds its
   tracker 83.3 cycles. Full rate there needs more DBIDs than trackers, an
   interface change that is not built (specification section 8.2).
-- The `mesh_clk` skew meets 80 ps with 3.0 ps to spare at SS (77.0 ps in
-  r27). The ECO trim holds a 2 ps guard, and the routes of later ECO steps
-  took 0.9 ps of it on the r23 database (r26), so a larger ECO may need a
-  wider guard.
+- The `mem_clk` skew meets 80 ps with 6.9 ps to spare at SS (73.1 ps in
+  r34), after the ECO trim of one SRAM tap that the global-route sizing
+  had left 96.9 ps early. The tap sizing's estimate for that tap (36.0 ps
+  of lead) was far from what it gave, and the cause is not known.
+- The views' GDS read-back counts instances and does not place them, so
+  it passed the GDS of r34 that sign-off's lvs check found one row off for
+  every FS cell (runs/r34_release.rst). `scripts/gds.py` now stops on that
+  fault.
 - The write rate at a 63-cycle tracker hold is met with no margin. Under
   full load every tracker is busy, so the hold reads 32 times the cycles
   per line: 2.000 at AXI B latency 40 (hold 63.67), 2.002 at 41 when its
@@ -245,7 +251,7 @@ and reads each back with the tool that will use it; none is committed.
 output folder. Each OpenROAD session takes `VIEWS_THREADS` threads (2 by
 default), so `make -j2 VIEWS_THREADS=1 views` runs two sessions at a time on
 two threads. From an empty output folder this took about 480 s for the
-released database (r27). The views are described in doc/views.rst.
+database of r27. The views are described in doc/views.rst.
 
 The integration SDC of each mode and corner is written in an OpenROAD
 session of its own, with only that corner's Liberty and `snb.spef` loaded,
@@ -258,16 +264,16 @@ command is counted by name. When `write_sdc` writes no command of a name
 that was called, the session stops with the file and line of the first call,
 so a constraint cannot be dropped from the integration SDC unseen.
 
-On the released database of r27 every read-back passed, as listed below.
+On the database of r34 every read-back passed, as listed below.
 
-| View | Read back by | Result on r27 |
+| View | Read back by | Result on r34 |
 |---|---|---|
-| `snb.gds`, with fill | KLayout | 384,491 instances (288,719 of them fill), 16 register files without layout (the kit has no GDS for them) |
+| `snb.gds`, with fill | KLayout | 378,871 instances (282,923 of them fill), 16 register files without layout (the kit has no GDS for them) |
 | `snb.lef`, the L with pins and obstructions per layer | OpenROAD, with the netlists | 1,856 pins, ports match the netlist |
 | `snb.v`, `snb_pg.v` | OpenROAD (read_lef, read_verilog, link) | instance counts match the database |
 | `snb.spef` (one extraction rule set serves SS, TT and FF) | OpenROAD, in every model session | every driver with a load annotated |
-| `snb_MODE_CORNER.lib` and `_min.lib`, high, low and shift at SS and FF | OpenSTA timing a wrapper that instantiates snb (`tests/cases/snb_wrapper.v`) | 3,472 port slacks (3,476 in shift) within 0.01 ps of the routed design (0.00 ps on r27) |
-| `snb_MODE_CORNER.sdc` | The writing session, then OpenSTA with the Liberty | every constraint command of the mode SDC written back (12 names in high and low, 10 in shift); read with no warning |
+| `snb_MODE_CORNER.lib` and `_min.lib`, high, low and shift at SS and FF | OpenSTA timing a wrapper that instantiates snb (`tests/cases/snb_wrapper.v`) | 3,472 port slacks (3,476 in shift) within 0.01 ps of the routed design |
+| `snb_MODE_CORNER.sdc` | The writing session, then OpenSTA with the Liberty | read with no warning |
 | `snb.pins`, the pin order along the six edges | OpenROAD, against the LEF | every pin found on its edge |
 
 Not read back or not modelled: DRC and LVS of the views (sign-off runs them
@@ -380,9 +386,9 @@ placed database the pin shorts that sign-off's routing and lvs checks find
 only after routing. `make own` runs the six checks, five on the final
 database and the four-state simulation on the RTL, each ending in a line
 `own: NAME PASS` or `FAIL` with its figure, and then `own: N passed, N
-failed`, and fails if any check fails. On the released database (r27) it
-gives 5 passed and 1 failed, `clk_mux` (468.1 ps), which is in the open
-items. It took 603 s at 8 threads in r27.
+failed`, and fails if any check fails. On the database of r34 it
+gives 5 passed and 1 failed, `clk_mux` (468.4 ps), which is in the open
+items. It took about 18 minutes at 4 threads in r34, beside the sign-off run.
 `make signoff` runs the same checks after the sign-off command, and
 `make ci` runs the unit test, the clock mux simulation and the floorplan and
 scan check.
@@ -402,6 +408,7 @@ scan check.
 | Write rate at a 63-cycle hold | bench `write_hold63` | A B latency of 42 under the old count of the hold (62.02 cycles, BENCH FAIL) |
 | Row upsets in every word of both data buffers | bench `errors` | The write buffer's word-2 syndrome bit 5 forced to 1 in a scratch copy of the RTL (BENCH FAIL on the W beat's `axi_wuser`; the bench before the row upsets passed it) |
 | UE_COUNT of a write with uncorrectable words in both W beats | bench `errors` | The RTL of release 1.0, which counts the write once (UE_COUNT 1 against 2, 41 errors, BENCH FAIL) |
+| GDS with every cell in its row | `make gds` (`scripts/gds.py`) | LEF files named relative to the DEF's folder, which KLayout 0.30.12 does not find: `gds: ERROR _078415_ (INVx1_ASAP7_75t_L, FS) is not in its row`, no GDS written |
 | Nets of an ECO step without a guide or with router markers | `make final` (`flow/snb/eco.tcl`) | The hold steps on the r23 database (run r26) and on the r25 database, where the incremental global route left a net without a guide: the step stopped with `eco: 1 nets without wire have no guide` before the nets were made anew |
 
 ## 11 Tools
@@ -433,6 +440,7 @@ The files are arranged as listed below.
 | `flow/` | Make rules (`*.mk`), synthesis, scan and bump feed point scripts, the Tcl flow library (`flow/lib/`) and the stage and view scripts of snb (`flow/snb/`) |
 | `scripts/` | Floorplan and scan check, clock report, SLVT and utilization check and the script that runs the own checks; CI steps, pin order and GDS writer |
 | `signoff/` | Sign-off configuration, locked limits, bump feed points, pending list |
+| `eco/` | The functional ECO of release 1.2 (poison mark), outside the build and CI; it runs at commit 5936467 |
 | `doc/` | Specification, interface, integration notes, hand-off views, review table, protocol models, layout pictures |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `.ci/run` | CI entry point, which calls `make ci` |
