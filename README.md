@@ -221,14 +221,14 @@ pessimistic by the 3 mW a register file that it adds.
   the port register of `chi_txdat_flit` loads only when a flit is sent, so
   the extra reads reach no port. The command's set-aside analysis did not
   decide it, and no proof of this was run here.
-- Hold margins are thin. The worst hold is +4.9 ps in shift at FF and
-  +6.3 ps in high and low at FF, both at input ports. The sign-off
+- Hold margins are thin. The worst hold is +3.7 ps in shift at FF and
+  +9.7 ps in high and low at FF (r34). The sign-off
   command's notes (`signoff help closing`) report hold inside an ASAP7
   block 4 to 6 ps worse in flat timing at its top than alone.
-- The ECO steps route clock nets again besides their own (14 in the SS
-  step of high mode and 8 in the hold step of shift mode on r27: the
+- The ECO steps route clock nets again besides their own (20 in the SS
+  step of high mode and 11 in the hold step of shift mode on r34: the
   roots, the first levels of each tree and some SRAM taps). Their effect
-  is inside the r27 figures.
+  is inside the r34 figures.
 - The incremental global route gives no guide to a net that keeps its pins
   (runs/r26_tap_trim_trial.rst), and to an occasional changed one (r25 and r27).
   The ECO stage makes such nets anew, which routed every case seen, but
