@@ -757,14 +757,16 @@ after ``mem_rst_n`` falls, ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``,
 ``axi_rready`` and ``axi_bready`` are 0.
 
 The mesh side sees the reset within one ``mem_clk`` period and three
-``mesh_clk`` cycles, however short the pulse. Every allocated memory access, a
-cancelled write included, then fails with NDERR, and no request is taken from
-the RXREQ buffer. Window accesses and NDERR flows complete as usual. A read
-fails with CompData carrying Poison on every word and zero data, with the flit
-count of its Size. A write fails with Comp once its expected flits are in. An
-access held on a failed write is released by it and fails the same way. A read
-whose line completion reached the mesh side before the reset was seen returns
-its data normally, and a write whose B had been received gets its normal Comp.
+``mesh_clk`` cycles, however short the pulse. Every allocated memory access
+then fails with NDERR, and no request is taken from the RXREQ buffer. Window
+accesses and NDERR flows complete as usual. A read fails with CompData
+carrying Poison on every word and zero data, with the flit count of its Size.
+A write fails with Comp once its expected flits are in. An access held on a
+failed write is released by it and fails the same way. A read whose line
+completion reached the mesh side before the reset was seen returns its data
+normally, a write whose B had been received gets its normal Comp, and a
+cancelled write whose flits were all in and that was no longer held gets Comp
+with OK.
 The CHI links stay up, and requests that arrive during the reset wait in the
 RXREQ buffer and are served once the memory side is up.
 

@@ -392,8 +392,9 @@ it pop a stale request. The handshake runs as follows:
 The handshake ends at most 4 cycles of each clock after the later of the two
 synchronized resets is released. ``mem_up`` (mesh domain) is 0 from a memory
 reset, however short, until the handshake ends, and decode takes nothing
-from the RXREQ buffer while it is 0. A fall of ``mem_up`` fails every
-allocated memory access with NDERR.
+from the RXREQ buffer while it is 0. A fall of ``mem_up`` fails with NDERR
+every allocated memory access that has not yet ended; the interface
+specification, section 8.2, gives the accesses that end normally.
 
 After a mesh reset, the memory side keeps R and B ready, sends the W beats of
 every AW already issued, drops the responses of transfers issued before the
