@@ -269,6 +269,19 @@ routed design at FF in high mode, the worst hold slack at an AXI input fell
 from 27.8 to 23.3 ps (``axi_rdata[11]``) with the new file, and that at an
 AXI output rose from 22.1 to 26.6 ps (``axi_wdata[9]``).
 
+The sessions with one corner each give the latencies below on the released
+database of run r34, in ps.
+
+=====  ================  ==========  ==========
+Mode   Clock             SS          FF
+=====  ================  ==========  ==========
+high   ``mesh_clk``      239.1       166.0
+high   ``mem_clk``       250.2       167.1
+low    ``mesh_clk``      239.1       166.0
+low    ``mem_clk``       240.4       162.3
+shift  ``scan_clk``      288.0       206.2
+=====  ================  ==========  ==========
+
 7.3 Commands written back
 -------------------------
 
@@ -288,8 +301,12 @@ written file, or the session stops with the command and the file and line
 of its first call. ``set_thread_count`` and ``set_debug_level`` are exempt,
 because they set up the session and constrain nothing.
 
-Each session prints its counts. Those of r19 at SS are given below, and the
-FF sessions have the same.
+Each session prints its counts. Those of r34 at SS are given below, and the
+FF sessions have the same. Against r19, the high and low modes have one more
+``set_false_path`` and one more ``set_max_delay``: the hold exception and
+the 800 ps bound of the write buffer's poison-mark store. Both name cells,
+so they concern paths inside the block only and stay out of the integration
+SDC (section 7.1).
 
 ==========================  ===========  ===========  ===========
 Command                     high         low          shift
@@ -301,10 +318,10 @@ Command                     high         low          shift
 ``set_clock_uncertainty``   2 / 8        2 / 8        2 / 6
 ``set_disable_timing``      --           --           1 / 1
 ``set_driving_cell``        1 / 879      1 / 879      1 / 879
-``set_false_path``          6 / 6        6 / 6        --
+``set_false_path``          7 / 7        7 / 7        --
 ``set_input_delay``         36 / 1,746   36 / 1,746   2 / 1,752
 ``set_load``                1 / 972      1 / 972      1 / 972
-``set_max_delay``           6 / 6        6 / 6        --
+``set_max_delay``           7 / 7        7 / 7        --
 ``set_output_delay``        36 / 1,944   36 / 1,944   2 / 1,944
 ``set_propagated_clock``    1 / 4        1 / 4        1 / 3
 ``set_timing_derate``       4 / 8        4 / 8        4 / 8
@@ -365,13 +382,15 @@ named here.
   handshake outputs in high and low mode).
 - The slack comparison of section 6.3 uses the model's own input transition
   and load, so it shows the model exact at those values only.
-- ``make views`` was last run on the released database of run r27 (before
-  that, on r25, r24, r23 and r19). From an empty output folder it took about
-  480 s with ``-j2 VIEWS_THREADS=1`` beside the sign-off run, and every
-  read-back passed: 1,856 pins, 384,491 instances in the GDS (288,719 of
-  them fill) and the netlists, and 3,472 port slacks (3,476 in shift)
-  within 0.00 ps of the routed design in each of the six models. The
-  tables of sections 7.2 and 7.3 still give the figures of r19.
+- ``make views`` was last run on the released database of run r34 (before
+  that, on r27, r25, r24, r23 and r19), and every read-back passed: 1,856
+  pins, 378,871 instances in the GDS (282,923 of them fill) and the
+  netlists, and 3,472 port slacks (3,476 in shift) within 0.00 ps of the
+  routed design in five of the six models and within 0.01 ps in shift at
+  SS. Its run time on r34 was not recorded; on r27, from an empty output
+  folder, it took about 480 s with ``-j2 VIEWS_THREADS=1`` beside the
+  sign-off run. The first table of section 7.2, which compares sessions
+  with two corners and with one, gives the figures of r19.
 - The model session and the read-back read the same integration SDC, so
   the slack comparison cannot show a wrong latency in it.
 - The check of section 7.3 goes by command name. A lost call of a command

@@ -95,19 +95,21 @@ same build. r25 ran from an empty build on this machine; its ECO stage
 failed once (972 s) and was redone by a second make in the same build.
 r27 ran from an empty build on this machine in one make, with the views
 and the layout picture beside its sign-off run; every stage took 2 to 44%
-longer than in r25.
+longer than in r25. r34 ran from an empty build on a new machine in one make
+to the GDS; the GDS was written again after a fix of ``scripts/gds.py``, and
+the sign-off run and the own checks then ran side by side.
 
-==============================  ==================  ==================  ==================  ==================  ==================  ==================
-Stage                           r19                 r20                 r23                 r24                 r25                 r27
-==============================  ==================  ==================  ==================  ==================  ==================  ==================
-Synthesis                       about 360           1,760 (beside r19)  154 (4 threads)     kept                128 (4 threads)     139 (4 threads)
-Floorplan                       about 120           590                 68                  kept                51                  58
-Placement                       about 1,200 (8)     4,150 (6)           764 (6)             kept                666 (6)             956 (6)
-Clock trees, four sessions      1,326 (6)           1,773 (6)           856 (6)             kept                634 (6)             882 (6)
-Global route and repair         5,188 (8)           not finished (4)    1,871 (6)           kept                1,705 (6)           2,252 (6)
-Detailed route (12 threads)     12,367              5,501               2,961               kept                2,234               2,389
-Finish and GDS                  about 300           not recorded        231                 kept                90 and 10           106 and 11
-ECO stage                       not run             not run             empty               955                 972 failed, 2,141   2,364
-Whole sign-off run              4,310 (-j 8)        cut off (-j 3)      2,247 (-j 10)       2,247 (-j 10)       1,570 (-j 10)       1,608 (-j 10)
-Own checks                      not recorded        not run             808                 782                 522                 603
-==============================  ==================  ==================  ==================  ==================  ==================  ==================
+==============================  ==================  ==================  ==================  ==================  ==================  ==================  ==================
+Stage                           r19                 r20                 r23                 r24                 r25                 r27                 r34
+==============================  ==================  ==================  ==================  ==================  ==================  ==================  ==================
+Synthesis                       about 360           1,760 (beside r19)  154 (4 threads)     kept                128 (4 threads)     139 (4 threads)     163 (4 threads)
+Floorplan                       about 120           590                 68                  kept                51                  58                  59
+Placement                       about 1,200 (8)     4,150 (6)           764 (6)             kept                666 (6)             956 (6)             819 (6)
+Clock trees, four sessions      1,326 (6)           1,773 (6)           856 (6)             kept                634 (6)             882 (6)             764 (6)
+Global route and repair         5,188 (8)           not finished (4)    1,871 (6)           kept                1,705 (6)           2,252 (6)           1,509 (6)
+Detailed route (12 threads)     12,367              5,501               2,961               kept                2,234               2,389               2,836
+Finish and GDS                  about 300           not recorded        231                 kept                90 and 10           106 and 11          133 and 26
+ECO stage                       not run             not run             empty               955                 972 failed, 2,141   2,364               4,658
+Whole sign-off run              4,310 (-j 8)        cut off (-j 3)      2,247 (-j 10)       2,247 (-j 10)       1,570 (-j 10)       1,608 (-j 10)       1,890 (-j 9)
+Own checks                      not recorded        not run             808                 782                 522                 603                 not recorded
+==============================  ==================  ==================  ==================  ==================  ==================  ==================  ==================

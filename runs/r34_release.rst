@@ -113,5 +113,21 @@ Narrowest mux pulse      468.1 ps      468.4 ps
 The mark store's crossing (800 ps from ``u_wbuf.mark_store*`` to
 ``mem_clk``) passed the crossings and slack checks. The views were built
 and read back (``make views``), the GDS view again after the new GDS.
-``make signoff`` was not run as one command on this database, and the
-recovery, removal, slew and capacitance margins were not read out.
+``make signoff`` was not run as one command on this database.
+
+The margins below were read out of the sign-off run's report afterwards.
+
+============================  =================================================
+Check                         Worst margin
+============================  =================================================
+Recovery, high and low        +579.0 ps at SS, ``mesh_rst_n`` to
+                              ``u_mesh_reset_sync.stage1_reg/RESETN``
+Recovery, shift               +6,944.9 ps at SS
+Removal (timed in shift only) +33.9 ps at FF, ``mem_rst_n`` to
+                              ``u_mem_reset_sync.stage2_reg/RESETN``
+Slew                          285.7 ps at SS (``_124917_/A1``), against 320 ps
+Capacitance                   17.45 fF at FF (``_134237_/Y``), against 23.04 fF
+============================  =================================================
+
+The fanout reports of the sign-off run are empty; the kit's INVBUF Liberty
+at SS has no ``max_fanout`` attribute, and the SDC sets no fanout limit.

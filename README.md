@@ -75,8 +75,8 @@ comes from run r34 (commit 91bbf19) unless the run column names another.
 | Placed instances | about 48,000 planned | 90,461 cells after repair (82,409 synthesized) | r34 |
 | Setup at SS, all modes | met | +19.3 ps in high, +19.9 ps in low; +544.1 ps in shift | r34 |
 | Hold at SS, TT and FF, all modes | met | +9.7 ps in high and low at FF; +3.7 ps in shift at FF | r34 |
-| Recovery and removal | met | met (sign-off slack check passes; the margins were not read out for r34) | r34 |
-| Slew, capacitance, fanout, port buffers | <= 320 ps at every corner; a buffer at every port | met (sign-off electrical check, 19 of 19; the worst values were not read out for r34) | r34 |
+| Recovery and removal | met | recovery +579.0 ps in high and low at SS (`mesh_rst_n` to its first synchronizer stage), +6,944.9 ps in shift; removal, timed in shift only, +33.9 ps at FF (`mem_rst_n`) | r34 |
+| Slew, capacitance, fanout, port buffers | <= 320 ps at every corner; a buffer at every port | worst slew 285.7 ps at SS (246.1 at FF); worst load 17.45 fF at FF against 23.04 fF; fanout reports empty (no limit in the SDC or the INVBUF Liberty); a buffer at every port (sign-off electrical check, 19 of 19) | r34 |
 | Clock insertion, `mesh_clk` / `mem_clk` | <= 350 / 400 ps | 272.3 / 296.9 ps at SS | r34 |
 | Skew per domain, SRAM pins included | <= 80 ps | 67.8 ps on `mesh_clk`, 73.1 ps on `mem_clk` (at SS) | r34 |
 | Mux narrowest pulse / switch time | >= 469 ps / <= 7.5 ns | **468.4 ps at SS, open**; 469.0 ps at FF / 4.99 ns | r34 |
