@@ -46,7 +46,10 @@ names at their placements, so the SoC must supply their layout.
 
 KLayout reads the file back and checks that its only top cell is ``snb``,
 that the cell spans the die, and that it holds every instance of the
-database, fill and taps included, master by master. Every cell except the
+database, fill and taps included. Each instance must have a GDS instance of
+its master at its origin and orientation, and the GDS must hold no other
+cell instance. ``flow/snb/views_abstract.tcl`` lists the placements of the
+database for the comparison (``work/snb.placements``). Every cell except the
 register files must have layout, and the routing must have reached the GDS
 as via cells.
 
@@ -405,8 +408,8 @@ named here.
 10 Read-back on bad views
 =========================
 
-Each read-back was seen to fail on the bad views below, and ``make views``
-failed with it.
+Each read-back was seen to fail on the bad views below. The first three
+were given to ``make views``, which failed.
 
 ==================================================  ===========================================================
 Bad view                                            Result
@@ -416,7 +419,16 @@ Bad view                                            Result
 ``snb_high_SS.lib`` cut to its first 400,000 bytes  ``read_liberty``: unterminated string constant, 1 fault
 ``snb_high_SS.lib`` as ``write_timing_model``       1,824 port slacks differ from the routed design by more than
 writes it, without the fix-up                       1 ps (``axi_araddr[0]`` hold 132.12 ps against 96.35 ps)
+``snb.gds`` of r34 with every cell of orientation   187,973 instances not at their place, and as many GDS
+MX moved down one row (0.27 um)                     instances at no place of the database, 2 faults
+``snb.gds`` of r34 with one flop moved one site     1 instance not at its place, 2 faults
+``snb.gds`` of r34 with one inverter mirrored       1 instance not at its orientation, 2 faults
+``work/snb.placements`` with an orientation ``N``   Unparsed line, 1 fault
 ==================================================  ===========================================================
+
+The last four cases were run with ``flow/snb/views_gds.py`` alone, not
+through ``make views``, and the bad GDS files were copies edited in
+KLayout. The script exits with 1 on each, which stops the make rule.
 
 The SDC sessions stop on a mode SDC that they cannot read cleanly. A copy of
 the high mode's SDC with a false path from a port that does not exist, given

@@ -47,7 +47,8 @@ $(VIEWS_DIR)/snb.v $(VIEWS_DIR)/snb_pg.v $(VIEWS_DIR)/snb.spef: $(VIEWS_DIR)/%: 
 # Abstract and pin order
 # ----------------------------------------------------------------------------
 # A session that writes several files has them all as targets of one rule
-$(VIEWS_WORK)/snb.outline $(VIEWS_WORK)/snb.raw.lef $(VIEWS_WORK)/snb.masters &: $(VIEWS_FROM)/snb.odb \
+$(VIEWS_WORK)/snb.outline $(VIEWS_WORK)/snb.raw.lef $(VIEWS_WORK)/snb.masters \
+    $(VIEWS_WORK)/snb.placements &: $(VIEWS_FROM)/snb.odb \
     flow/snb/views_abstract.tcl $(BACK_SETUP) | $(VIEWS_WORK) $(VIEWS_LOGS)
 	$(views_openroad) flow/snb/views_abstract.tcl $(call views_log,abstract)
 
@@ -94,9 +95,9 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # kept as its result
 views_result = grep '^views: readback .* PASS' $(VIEWS_LOGS)/$(1).log > $@
 
-$(VIEWS_LOGS)/readback_gds.ok: $(VIEWS_DIR)/snb.gds $(VIEWS_WORK)/snb.masters flow/snb/views_gds.py
+$(VIEWS_LOGS)/readback_gds.ok: $(VIEWS_DIR)/snb.gds $(VIEWS_WORK)/snb.placements flow/snb/views_gds.py
 	$(PYTHON_EXE) flow/snb/views_gds.py --gds $< --outline $(VIEWS_WORK)/snb.outline \
-	  --masters $(VIEWS_WORK)/snb.masters $(call views_log,readback_gds)
+	  --placements $(VIEWS_WORK)/snb.placements $(call views_log,readback_gds)
 	$(call views_result,readback_gds)
 
 $(VIEWS_LOGS)/readback_%.ok: $(VIEWS_DIR)/snb.lef $(VIEWS_DIR)/%.v $(VIEWS_DIR)/snb.pins \

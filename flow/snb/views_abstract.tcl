@@ -1,6 +1,6 @@
 # ============================================================================
 # views_abstract.tcl
-# Raw abstract, outline and cell counts of snb
+# Raw abstract, outline and placements of snb
 # ============================================================================
 
 set read_views 0
@@ -44,6 +44,16 @@ foreach inst [$block getInsts] {
 set out [open $work_dir/snb.masters w]
 dict for {master number} $count {
   puts $out "$master $number"
+}
+close $out
+
+# ----------------------------------------------------------------------------
+# Placement of each instance, origin in microns and orientation
+# ----------------------------------------------------------------------------
+set out [open $work_dir/snb.placements w]
+foreach inst [$block getInsts] {
+  lassign [$inst getOrigin] x y
+  puts $out "[[$inst getMaster] getName] [microns $x] [microns $y] [$inst getOrient]"
 }
 close $out
 

@@ -6,15 +6,24 @@
 
 import argparse
 import sys
+from collections import Counter
 
 import klayout.db as db
+
+
+# Database orientation as rotation in quarter turns and mirroring at the
+# x axis ahead of it, KLayout's form
+ORIENTATIONS = {
+    "R0": (0, False), "R90": (1, False), "R180": (2, False), "R270": (3, False),
+    "MX": (0, True), "MXR90": (1, True), "MY": (2, True), "MYR90": (3, True),
+}
 
 
 def main():
     parser = argparse.ArgumentParser(description="Read back the hand-off GDS of snb")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--outline", required=True)
-    parser.add_argument("--masters", required=True)
+    parser.add_argument("--placements", required=True)
     parser.add_argument("--top", default="snb")
     parser.add_argument("--black-box", default="fakeregfile_")
     args = parser.parse_args()
@@ -50,25 +59,63 @@ def main():
     if abs(box.left) > 1e-3 or abs(box.bottom) > 1e-3 or abs(box.right - width) > 1e-3 or abs(box.top - height) > 1e-3:
         fault(f"top cell spans {box}, the die 0,0 to {width},{height}")
 
-    # Every instance of the database, fill and taps included, with its layout.
-    # Via cells come from the routing and are only counted.
-    expected = {}
-    with open(args.masters) as stream:
-        for line in stream:
-            name, number = line.split()
-            expected[name] = int(number)
-    placed = {}
+    # Every instance of the database, fill and taps included, at its origin
+    # and orientation. Via cells come from the routing and are only counted.
+    # Positions are compared on a grid of 0.25 nm.
+    def grid(value):
+        return round(value * 4000)
+
+    wanted = Counter()
+    with open(args.placements) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if len(words) != 4 or words[3] not in ORIENTATIONS:
+                print(f"READBACK FAIL {args.placements}:{number}: unparsed line {line.strip()!r}")
+                print("views: readback snb.gds FAIL 1 faults")
+                sys.exit(1)
+            name, x, y, orientation = words
+            wanted[(name, grid(float(x)), grid(float(y)), *ORIENTATIONS[orientation])] += 1
+    if not wanted:
+        fault(f"{args.placements} lists no instance")
+
+    found = Counter()
     vias = 0
     for instance in top.each_inst():
         name = instance.cell.name
-        number = instance.size() if instance.is_regular_array() else 1
         if name.startswith("VIA_"):
-            vias += number
-        else:
-            placed[name] = placed.get(name, 0) + number
+            vias += instance.size() if instance.is_regular_array() else 1
+            continue
+        for trans in instance.cell_inst.each_cplx_trans():
+            if not trans.is_ortho() or abs(trans.mag - 1.0) > 1e-9:
+                fault(f"{name} is placed with {trans}, not at an orthogonal unit transformation")
+                continue
+            x = trans.disp.x * layout.dbu
+            y = trans.disp.y * layout.dbu
+            found[(name, grid(x), grid(y), int(round(trans.angle)) // 90, trans.is_mirror())] += 1
+
+    expected = Counter()
+    placed = Counter()
+    for key, number in wanted.items():
+        expected[key[0]] += number
+    for key, number in found.items():
+        placed[key[0]] += number
     for name in sorted(set(expected) | set(placed)):
-        if expected.get(name, 0) != placed.get(name, 0):
-            fault(f"{name}: {placed.get(name, 0)} instances in the GDS, {expected.get(name, 0)} in the database")
+        if expected[name] != placed[name]:
+            fault(f"{name}: {placed[name]} instances in the GDS, {expected[name]} in the database")
+
+    def where(key):
+        name, x, y, rotation, mirror = key
+        return f"{name} at ({x / 4000:.4f}, {y / 4000:.4f}) R{90 * rotation}{' mirrored' if mirror else ''}"
+
+    missing = wanted - found
+    extra = found - wanted
+    if missing:
+        examples = ", ".join(where(key) for key in sorted(missing)[:3])
+        fault(f"{sum(missing.values())} instances of the database have no GDS instance at their place "
+              f"and orientation, for example {examples}")
+    if extra:
+        examples = ", ".join(where(key) for key in sorted(extra)[:3])
+        fault(f"{sum(extra.values())} GDS instances are at no place of the database, for example {examples}")
 
     black_boxes = 0
     for name in placed:
@@ -81,6 +128,7 @@ def main():
 
     fill = sum(number for name, number in placed.items() if name.startswith("FILLER"))
     print(f"FIGURE readback_gds_instances {sum(placed.values())}")
+    print(f"FIGURE readback_gds_misplaced {sum(missing.values())}")
     print(f"FIGURE readback_gds_fill {fill}")
     print(f"FIGURE readback_gds_black_boxes {black_boxes}")
     print(f"FIGURE readback_gds_vias {vias}")
@@ -91,7 +139,7 @@ def main():
     if faults:
         print(f"views: readback snb.gds FAIL {len(faults)} faults")
         sys.exit(1)
-    print(f"views: readback snb.gds PASS {sum(placed.values())} instances, {fill} fill, "
+    print(f"views: readback snb.gds PASS {sum(placed.values())} instances at their places, {fill} fill, "
           f"{black_boxes} register files without layout")
 
 

@@ -198,10 +198,6 @@ pessimistic by the 3 mW a register file that it adds.
   r34), after the ECO trim of one SRAM tap that the global-route sizing
   had left 96.9 ps early. The tap sizing's estimate for that tap (36.0 ps
   of lead) was far from what it gave, and the cause is not known.
-- The views' GDS read-back counts instances and does not place them, so
-  it passed the GDS of r34 that sign-off's lvs check found one row off for
-  every FS cell (runs/r34_release.rst). `scripts/gds.py` now stops on that
-  fault.
 - The write rate at a 63-cycle tracker hold is met with no margin. Under
   full load every tracker is busy, so the hold reads 32 times the cycles
   per line: 2.000 at AXI B latency 40 (hold 63.67), 2.002 at 41 when its
