@@ -326,8 +326,10 @@ match. All other addresses are memory. The line of an access is Addr[47:6].
 ------------------
 
 The flows are listed below, with the tracker that each request holds. Every
-response named is sent once. NDERR flows make no AXI traffic and have no
-other effect.
+response named is sent once. NDERR flows make no AXI traffic. Their data
+flits are still written into the write buffer, so they are checked against
+DataCheck and take a pending write-buffer injection like any other
+(sections 4.5 and 6).
 
 =====================  ===========  =======  ===================================================
 Request                Opcode       Tracker  Flow
@@ -375,8 +377,10 @@ Any other opcode                    write    Comp with NDERR.
 
 A window access that is not listed above as a window flow (for example a
 Normal access, a Size of 6 or a WriteNoSnpFull) completes through the flow
-of its opcode with NDERR and has no effect. A window ReadNoSnp of that kind
-returns zero data with Poison clear.
+of its opcode with NDERR, and its data updates no register. Its data flits
+are still checked against DataCheck and counted (sections 4.5 and 6). A window
+ReadNoSnp of that kind returns zero data with Poison clear, and a window
+write of that kind gets Comp with NDERR also when it is cancelled.
 
 Every DBIDResp carries RespErr OK. The order between a ReadReceipt and the
 CompData of the same read is free, as is the order between a ReadReceipt and

@@ -492,6 +492,24 @@ package snb_ref_pkg;
       end
     endfunction
 
+    // Every data flit except WriteDataCancel is checked, whatever its request
+    // does with the data. The count is taken when the request is predicted,
+    // so a register read must wait until the flit is in.
+    function void count_bad_checks(snb_ref_req r);
+      if (r.cancel) begin
+        return;
+      end
+      for (int k = 0; k < r.flits; k++) begin
+        bit half;
+        half = (r.flits == 2) ? k[0] : r.flit.addr[5];
+        if (r.wbad_check[32*half +: 32] != '0) begin
+          cfg_reg[2][0]   = 1'b1;
+          cfg_known[2][0] = 1'b1;
+          count(5);
+        end
+      end
+    endfunction
+
     // ------------------------------------------------------------------------
     // Memory image
     // ------------------------------------------------------------------------
@@ -718,6 +736,7 @@ package snb_ref_pkg;
         return;
       end
 
+      count_bad_checks(r);
       wbuf_ue       = 0;
       resp          = AXI_OKAY;
       injected_flit = first_flit_half(r);
@@ -730,10 +749,6 @@ package snb_ref_pkg;
         beat.strb  = r.wbe[32*half +: 32];
         beat.data  = r.wdata[256*half +: 256];
         bad_words  = r.wpoison[4*half +: 4] | words_touched(r.wbad_check[32*half +: 32]);
-        if (r.wbad_check[32*half +: 32] != '0) begin
-          cfg_reg[2][0] = 1'b1;
-          count(5);
-        end
 
         // Upsets, injected or in the row
         // A single upset is corrected unless the word is already poisoned.
@@ -836,10 +851,14 @@ package snb_ref_pkg;
       end
     endfunction
 
+    // The order of the clear and the count of one flit is not given, so a
+    // window write with a DataCheck error that clears DCHK_COUNT or
+    // ERR_STATUS[0] leaves them unknown until a clean write clears them.
     function void predict_cfg_write(snb_ref_req r);
       logic [255:0] data;
       logic [31:0]  be;
       logic [6:0]   block;
+      bit           bad_check;
       r.flits = 1;
       add_rsp(r, RSP_DBIDRESP, RESPERR_OK);
       add_rsp(r, RSP_COMP, RESPERR_OK);
@@ -847,9 +866,11 @@ package snb_ref_pkg;
       if (r.cancel) begin
         return;
       end
-      block = r.flit.addr[11:5];
-      data  = r.wdata[256*r.flit.addr[5] +: 256];
-      be    = r.wbe[32*r.flit.addr[5] +: 32];
+      block     = r.flit.addr[11:5];
+      data      = r.wdata[256*r.flit.addr[5] +: 256];
+      be        = r.wbe[32*r.flit.addr[5] +: 32];
+      bad_check = r.wbad_check[32*r.flit.addr[5] +: 32] != '0;
+      count_bad_checks(r);
       cfg_open_write = r;
       if (block > 7'd1) begin
         return;
@@ -868,8 +889,17 @@ package snb_ref_pkg;
         end
         case (index)
           1:       cfg_reg[1] = {60'h0, (cfg_reg[1][3:0] & ~mask[3:0]) | (value[3:0] & mask[3:0])};
-          2:       cfg_reg[2] = cfg_reg[2] & ~(value & mask);
-          3, 4, 5: cfg_reg[index] = '0;
+          2: begin
+            cfg_reg[2] = cfg_reg[2] & ~(value & mask);
+            if (value[0] && mask[0]) begin
+              cfg_known[2][0] = !bad_check;
+            end
+          end
+          3, 4:    cfg_reg[index] = '0;
+          5: begin
+            cfg_reg[5]   = '0;
+            cfg_known[5] = bad_check ? 64'hFFFF_FFFF_0000_0000 : '1;
+          end
           7:       cfg_reg[7] = (cfg_reg[7] & ~mask) | (value & mask);
           default: ;
         endcase
@@ -895,10 +925,13 @@ package snb_ref_pkg;
       end
     endfunction
 
+    // A cancelled write also completes with NDERR, because the refusal sets
+    // the RespErr of whichever flow its opcode takes.
     function void predict_bad_write(snb_ref_req r);
       r.flits = (r.flit.size == 3'd6) ? 2 : 1;
       add_rsp(r, RSP_DBIDRESP, RESPERR_OK);
-      add_rsp(r, RSP_COMP, r.cancel ? RESPERR_OK : RESPERR_NDERR);
+      add_rsp(r, RSP_COMP, RESPERR_NDERR);
+      count_bad_checks(r);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -917,6 +950,7 @@ package snb_ref_pkg;
     function void predict_sunk_write(snb_ref_req r);
       r.flits = (r.kind == KIND_WRITE_CMO && r.flit.size == 3'd6) ? 2 : 1;
       add_rsp(r, RSP_COMPDBIDRESP, RESPERR_NDERR);
+      count_bad_checks(r);
     endfunction
 
     // The atomic CompData goes to SrcID with TxnID.
@@ -924,6 +958,7 @@ package snb_ref_pkg;
       dat_expect_t e;
       r.flits = 1;
       add_rsp(r, RSP_DBIDRESP, RESPERR_OK);
+      count_bad_checks(r);
       e = dat_item(r, DAT_COMPDATA, r.flit.addr[5], '0, '1, 4'h0, RESPERR_NDERR);
       e.value.tgt_id = r.flit.src_id;
       e.value.txn_id = r.flit.txn_id;

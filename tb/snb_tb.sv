@@ -1632,6 +1632,7 @@ module snb_tb;
     test_poison_upsets();
     test_datacheck_without_be();
     test_inject_set_again();
+    test_datacheck_outside_memory();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2210,6 +2211,122 @@ module snb_tb;
       send(sb.make_read({group[index].flit.addr[47:6], 6'h0}, 3'd6, "read back of a DataCheck error without BE"));
     end
     wait_idle(1000, "read back of DataCheck errors without BE");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // DataCheck errors on data flits that never reach memory
+  // --------------------------------------------------------------------------
+
+  function automatic void expect_datacheck_count(int flits, string label);
+    check(sb.model.cfg_reg[5][31:0] == 32'(flits) && sb.model.cfg_reg[2][0] == 1'(flits > 0),
+          $sformatf("%s: the model counts %0d flits with a DataCheck error and ERR_STATUS[0] %0d, expected %0d",
+                    label, sb.model.cfg_reg[5][31:0], sb.model.cfg_reg[2][0], flits));
+  endfunction
+
+  function automatic snb_ref_req make_sunk(logic [6:0] op, logic [47:0] addr, logic [2:0] size, logic [63:0] bad,
+                                           string label);
+    snb_ref_req r;
+    r = sb.make(op, addr, size, label);
+    sb.fill_write(r, 0);
+    r.wbad_check = bad;
+    sb.model.touch(addr[47:6]);
+    return r;
+  endfunction
+
+  task automatic test_datacheck_outside_memory();
+    snb_ref_req w;
+    string      label;
+
+    // Window writes, listed and unlisted offsets
+    // The SCRATCH writes keep clear of DCHK_COUNT and ERR_STATUS, because the
+    // order of the clear and the count within one flit is not specified.
+    label = "DataCheck errors on window writes";
+    clear_error_registers(label);
+    w = sb.make_cfg_write(12'h038, 64'h3C3C_A5A5_0FF0_5AA5, 8'hFF,
+                          "SCRATCH write, DataCheck errors in SCRATCH and in ERR_ADDR without BE");
+    w.wbad_check = 64'h4001_0000_0000_0000;
+    send(w);
+    wait_idle(400, w.label);
+    w = sb.make_cfg_write(12'h038, 64'h1122_3344_5566_7788, 8'h0F,
+                          "SCRATCH write, DataCheck error in a SCRATCH byte without BE");
+    w.wbad_check = 64'h2000_0000_0000_0000;
+    send(w);
+    wait_idle(400, w.label);
+    w = sb.make_cfg_write(12'h048, 64'hFFFF_FFFF_FFFF_FFFF, 8'hFF, "unlisted offset 0x048, DataCheck error");
+    w.wbad_check = 64'h0000_0000_0000_1000;
+    send(w);
+    wait_idle(400, w.label);
+    w = sb.make_cfg_write(12'hFF8, 64'hFFFF_FFFF_FFFF_FFFF, 8'hFF, "unlisted offset 0xFF8, DataCheck error");
+    w.wbad_check = 64'h8000_0000_0000_0000;
+    send(w);
+    wait_idle(400, w.label);
+    expect_datacheck_count(4, label);
+    read_error_registers(label);
+
+    // Window writes completed with NDERR
+    label = "DataCheck errors on refused window writes";
+    clear_error_registers(label);
+    w = sb.make_cfg_write(12'h038, 64'hDEAD_BEEF_DEAD_BEEF, 8'hFF, "Normal window write, DataCheck error");
+    w.flit.mem_attr = 4'b0001;
+    w.wbad_check    = 64'h0200_0000_0000_0000;
+    send(w);
+    w = sb.make(REQ_WRITENOSNPFULL, {CFG_WINDOW_PAGE, 12'h000}, 3'd6,
+                "WriteNoSnpFull to the window, DataCheck errors in both flits");
+    w.flit.mem_attr = 4'b0010;
+    sb.fill_write(w, 0);
+    w.wbad_check = 64'h0000_0100_0000_0004;
+    send(w);
+    w = sb.make(REQ_WRITENOSNPPTL, {CFG_WINDOW_PAGE, 12'h040}, 3'd6,
+                "64-byte window write, upper flit first, DataCheck error in the lower flit");
+    w.flit.mem_attr = 4'b0010;
+    sb.fill_write(w, 1);
+    w.reverse_data = 1;
+    w.wbad_check   = 64'h0000_0000_0010_0000;
+    send(w);
+    w = sb.make(REQ_WRITENOSNPFULL, {CFG_WINDOW_PAGE, 12'h000}, 3'd6,
+                "cancelled WriteNoSnpFull to the window with DataCheck errors");
+    w.flit.mem_attr = 4'b0010;
+    sb.fill_write(w, 0);
+    w.cancel     = 1;
+    w.wbad_check = '1;
+    send(w);
+    wait_idle(1000, label);
+    expect_datacheck_count(4, label);
+    read_error_registers(label);
+
+    // Writes with CMO, data dropped
+    label = "DataCheck errors on writes with CMO";
+    clear_error_registers(label);
+    send(make_sunk(REQ_WRNOSNPFULL_CLEANSH, random_line(4'h2), 3'd6, 64'h0000_0000_0000_0100,
+                   "WriteNoSnpFull with CleanShared, DataCheck error in the lower flit"));
+    send(make_sunk(REQ_WRNOSNPFULL_CLEANINV, random_line(4'h2), 3'd6, 64'h0000_8000_0000_8000,
+                   "WriteNoSnpFull with CleanInvalid, DataCheck errors in both flits"));
+    w = make_sunk(REQ_WRNOSNPFULL_CLEANSHPS, random_line(4'h2), 3'd6, 64'h0002_0000_0000_0000,
+                  "WriteNoSnpFull with CleanSharedPersist, upper flit first, DataCheck error in it");
+    w.reverse_data = 1;
+    send(w);
+    send(make_sunk(REQ_WRNOSNPPTL_CLEANSH, random_line(4'h2) | 48'h28, 3'd3, 64'h0000_0002_0000_0000,
+                   "WriteNoSnpPtl with CleanShared, DataCheck error in a byte without BE"));
+    send(make_sunk(REQ_WRNOSNPPTL_CLEANINV, random_line(4'h2) | 48'h28, 3'd3, 64'h0000_0400_0000_0000,
+                   "WriteNoSnpPtl with CleanInvalid, DataCheck error"));
+    send(make_sunk(REQ_WRNOSNPPTL_CLEANSHPS, random_line(4'h2) | 48'h08, 3'd3, 64'h0000_0000_0000_FFFF,
+                   "WriteNoSnpPtl with CleanSharedPersist, DataCheck errors in two words"));
+    wait_idle(1000, label);
+    expect_datacheck_count(7, label);
+    read_error_registers(label);
+
+    // Atomics, data dropped
+    label = "DataCheck errors on atomics";
+    clear_error_registers(label);
+    for (int op = 0; op < 18; op++) begin
+      send(make_sunk(7'(REQ_ATOMICSTORE + op), random_line(4'h2) | 48'h08, 3'd3, 64'(1) << op,
+                     $sformatf("atomic 0x%02h, DataCheck error", 7'(REQ_ATOMICSTORE + op))));
+    end
+    send(make_sunk(REQ_ATOMICCOMPARE, random_line(4'h2) | 48'h20, 3'd5, 64'h0000_0001_0000_0000,
+                   "AtomicCompare, DataCheck error"));
+    wait_idle(2000, label);
+    expect_datacheck_count(19, label);
+    read_error_registers(label);
   endtask
 
   // --------------------------------------------------------------------------

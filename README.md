@@ -203,10 +203,20 @@ pessimistic by the 3 mW a register file that it adds.
   per line: 2.000 at AXI B latency 40 (hold 63.67), 2.002 at 41 when its
   stream runs alone. At 800 MHz the AXI W channel limits writes to 2.5
   `mesh_clk` cycles per line at any B latency.
-- The reference model counts no DataCheck error on a window write, while
-  the RTL counts one in DCHK_COUNT as for any other data flit except
-  WriteDataCancel (interface specification, section 4.5). No test sends a
-  window write with a bad DataCheck, so the difference is not exercised.
+- The counting of DataCheck errors on flits that never reach memory
+  (window writes, refused window writes, writes with CMO and atomics) is
+  checked only once the testbench is idle. The interface specification
+  bounds when a count lands by the flit or Comp that carries the error, so
+  it gives no bound for dropped data, whose CompDBIDResp goes before the
+  flit. It also leaves open which comes first when one window flit both
+  clears DCHK_COUNT or ERR_STATUS[0] and carries a DataCheck error. The
+  reference model leaves those fields unknown in that case, and no test
+  sends such a flit.
+- The reference model applies the write-buffer injection only to memory
+  writes, while the interface specification (section 6) has window and
+  dropped data flits take it too. No test arms an injection ahead of such a
+  flit. The testbench cancels both flits of a write or neither, so a write
+  with one WriteDataCancel and one data flit is not sent.
 - The mutant draw passes at its bar (28 of 30, control 19 of 20). The two
   survivors of all modules cannot be seen at the ports: the write-header
   read enable (a read that no output uses) and the run term of the
