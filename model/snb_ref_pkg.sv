@@ -352,6 +352,7 @@ package snb_ref_pkg;
     // Progress
     int           rsp_seen;
     int           dat_seen;
+    dat_flit_t    dat_got[$];
     int           dbid;
     bit           has_dbid;
     int           data_flits_sent;
@@ -507,6 +508,30 @@ package snb_ref_pkg;
           cfg_known[2][0] = 1'b1;
           count(5);
         end
+      end
+    endfunction
+
+    // Flits that never reach memory take an armed write-buffer injection as
+    // well. Their word 0 is never decoded, and whether its upset is counted
+    // is not given, so UE_COUNT and ERR_STATUS[3] stay unknown until a later
+    // write clears them. Flits are taken in RXREQ order, so a test keeps its
+    // data flits in that order while an injection is armed.
+    function void take_injection(snb_ref_req r, output bit taken, output bit undecoded);
+      bit half;
+      bit poisoned;
+      taken      = 0;
+      undecoded = 0;
+      if (r.cancel || cfg_reg[1][1:0] == 2'd0) begin
+        return;
+      end
+      half       = first_flit_half(r);
+      poisoned   = r.wpoison[4*half] || r.wbad_check[32*half +: 8] != '0;
+      taken      = 1;
+      undecoded = cfg_reg[1][1:0] != 2'd1 || poisoned;
+      cfg_reg[1][1:0] = 2'd0;
+      if (undecoded) begin
+        cfg_known[2][3]    = 1'b0;
+        cfg_known[4][31:0] = '0;
       end
     endfunction
 
@@ -859,6 +884,8 @@ package snb_ref_pkg;
       logic [31:0]  be;
       logic [6:0]   block;
       bit           bad_check;
+      bit           taken;
+      bit           undecoded;
       r.flits = 1;
       add_rsp(r, RSP_DBIDRESP, RESPERR_OK);
       add_rsp(r, RSP_COMP, RESPERR_OK);
@@ -871,6 +898,10 @@ package snb_ref_pkg;
       be        = r.wbe[32*r.flit.addr[5] +: 32];
       bad_check = r.wbad_check[32*r.flit.addr[5] +: 32] != '0;
       count_bad_checks(r);
+      take_injection(r, taken, undecoded);
+      if (undecoded) begin
+        r.rsp[1].care.resp_err = '0;
+      end
       cfg_open_write = r;
       if (block > 7'd1) begin
         return;
@@ -888,14 +919,28 @@ package snb_ref_pkg;
           continue;
         end
         case (index)
-          1:       cfg_reg[1] = {60'h0, (cfg_reg[1][3:0] & ~mask[3:0]) | (value[3:0] & mask[3:0])};
+          // A flit that takes the injection clears the field, also when it
+          // sets the field again.
+          1: begin
+            cfg_reg[1] = {60'h0, (cfg_reg[1][3:0] & ~mask[3:0]) | (value[3:0] & mask[3:0])};
+            if (taken) begin
+              cfg_reg[1][1:0] = 2'd0;
+            end
+          end
           2: begin
             cfg_reg[2] = cfg_reg[2] & ~(value & mask);
             if (value[0] && mask[0]) begin
               cfg_known[2][0] = !bad_check;
             end
+            if (value[3] && mask[3]) begin
+              cfg_known[2][3] = !undecoded;
+            end
           end
-          3, 4:    cfg_reg[index] = '0;
+          3:       cfg_reg[3] = '0;
+          4: begin
+            cfg_reg[4]   = '0;
+            cfg_known[4] = undecoded ? 64'hFFFF_FFFF_0000_0000 : '1;
+          end
           5: begin
             cfg_reg[5]   = '0;
             cfg_known[5] = bad_check ? 64'hFFFF_FFFF_0000_0000 : '1;
@@ -928,10 +973,13 @@ package snb_ref_pkg;
     // A cancelled write also completes with NDERR, because the refusal sets
     // the RespErr of whichever flow its opcode takes.
     function void predict_bad_write(snb_ref_req r);
+      bit taken;
+      bit undecoded;
       r.flits = (r.flit.size == 3'd6) ? 2 : 1;
       add_rsp(r, RSP_DBIDRESP, RESPERR_OK);
       add_rsp(r, RSP_COMP, RESPERR_NDERR);
       count_bad_checks(r);
+      take_injection(r, taken, undecoded);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -948,17 +996,23 @@ package snb_ref_pkg;
     endfunction
 
     function void predict_sunk_write(snb_ref_req r);
+      bit taken;
+      bit undecoded;
       r.flits = (r.kind == KIND_WRITE_CMO && r.flit.size == 3'd6) ? 2 : 1;
       add_rsp(r, RSP_COMPDBIDRESP, RESPERR_NDERR);
       count_bad_checks(r);
+      take_injection(r, taken, undecoded);
     endfunction
 
     // The atomic CompData goes to SrcID with TxnID.
     function void predict_atomic_load(snb_ref_req r);
       dat_expect_t e;
+      bit          taken;
+      bit          undecoded;
       r.flits = 1;
       add_rsp(r, RSP_DBIDRESP, RESPERR_OK);
       count_bad_checks(r);
+      take_injection(r, taken, undecoded);
       e = dat_item(r, DAT_COMPDATA, r.flit.addr[5], '0, '1, 4'h0, RESPERR_NDERR);
       e.value.tgt_id = r.flit.src_id;
       e.value.txn_id = r.flit.txn_id;

@@ -1633,6 +1633,7 @@ module snb_tb;
     test_datacheck_without_be();
     test_inject_set_again();
     test_datacheck_outside_memory();
+    test_inject_outside_memory();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2330,6 +2331,121 @@ module snb_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Write-buffer injection taken by data that never reaches memory
+  // --------------------------------------------------------------------------
+
+  // The carrier's flit takes the injection, ECC_INJECT[1:0] then reads 0,
+  // and a full-line memory write right after leaves clean. The carrier's own
+  // word 0 is never decoded, so the model leaves UE_COUNT and ERR_STATUS[3]
+  // open after a two-bit upset. The memory write must not move them.
+  task automatic inject_outside_memory(snb_ref_req carrier, logic [1:0] inject);
+    snb_ref_req start_regs[2];
+    snb_ref_req end_regs[2];
+    snb_ref_req w;
+    string      label;
+
+    label = $sformatf("%0d-bit injection taken by %s", inject, carrier.label);
+    clear_error_registers(label);
+    cfg_write(12'h008, 64'(inject), 8'h01, $sformatf("ECC_INJECT[1:0] set to %0d ahead of %s", inject,
+                                                     carrier.label));
+    send(carrier);
+    wait_idle(1000, carrier.label);
+    check(carrier.complete && carrier.data_flits_sent == carrier.flits,
+          $sformatf("%s: %0d of %0d data flits sent", carrier.describe(), carrier.data_flits_sent, carrier.flits));
+    check(sb.model.cfg_reg[1][1:0] == 2'd0, $sformatf("%s: the model keeps the injection armed", label));
+
+    // No time is given for the clear after a flit of another flow, so the
+    // read-back waits 16 cycles past the flit.
+    cycles(16);
+    start_regs[0] = sb.make_cfg_read(12'h000, $sformatf("ECC_INJECT after %s", label));
+    start_regs[1] = sb.make_cfg_read(12'h020, $sformatf("UE_COUNT after %s", label));
+    send(start_regs[0]);
+    send(start_regs[1]);
+    wait_idle(400, label);
+
+    w = sb.make_write(random_line(4'h1), 3'd6, $sformatf("memory write after %s", label));
+    w.reverse_data = inject[0];
+    send(w);
+    wait_idle(1000, w.label);
+    check(w.complete && w.rsp.size() == 2 && w.rsp[1].value.resp_err == RESPERR_OK && w.w.size() == 2
+          && w.w[0].user == '0 && w.w[1].user == '0,
+          $sformatf("%s: the model predicts an injection in the memory write after it", label));
+
+    end_regs[0] = sb.make_cfg_read(12'h000, $sformatf("error registers after the memory write after %s", label));
+    end_regs[1] = sb.make_cfg_read(12'h020, $sformatf("UE_COUNT after the memory write after %s", label));
+    send(end_regs[0]);
+    send(end_regs[1]);
+    wait_idle(400, label);
+    foreach (start_regs[k]) begin
+      check(start_regs[k].dat_got.size() == 1 && end_regs[k].dat_got.size() == 1,
+            $sformatf("%s: register block %0d not read back", label, k));
+    end
+    if (start_regs[0].dat_got.size() == 1 && end_regs[0].dat_got.size() == 1) begin
+      check(start_regs[0].dat_got[0].data[64*1 +: 2] == 2'd0,
+            $sformatf("%s: ECC_INJECT[1:0] reads %0d", label, start_regs[0].dat_got[0].data[64*1 +: 2]));
+      check(start_regs[0].dat_got[0].data[64*2 + 3] == end_regs[0].dat_got[0].data[64*2 + 3],
+            $sformatf("%s: ERR_STATUS[3] moved from %0d across the memory write", label,
+                      start_regs[0].dat_got[0].data[64*2 + 3]));
+    end
+    if (start_regs[1].dat_got.size() == 1 && end_regs[1].dat_got.size() == 1) begin
+      check(start_regs[1].dat_got[0].data[31:0] == end_regs[1].dat_got[0].data[31:0],
+            $sformatf("%s: UE_COUNT moved from %0d to %0d across the memory write", label,
+                      start_regs[1].dat_got[0].data[31:0], end_regs[1].dat_got[0].data[31:0]));
+    end
+  endtask
+
+  task automatic test_inject_outside_memory();
+    snb_ref_req w;
+
+    // Window writes, listed and unlisted
+    // Word 0 of these flits is ID, UE_COUNT or an unlisted offset, so the
+    // flipped data bits change no register value.
+    w = sb.make_cfg_write(12'h038, 64'h0F1E_2D3C_4B5A_6978, 8'hFF, "SCRATCH window write");
+    inject_outside_memory(w, 2'd2);
+    w = sb.make_cfg_write(12'h038, 64'h8796_A5B4_C3D2_E1F0, 8'hFF, "SCRATCH window write");
+    inject_outside_memory(w, 2'd1);
+    w = sb.make_cfg_write(12'h040, 64'hFFFF_FFFF_FFFF_FFFF, 8'hFF, "window write to unlisted offset 0x040");
+    inject_outside_memory(w, 2'd2);
+    w = sb.make_cfg_write(12'h008, 64'h2, 8'h01, "ECC_INJECT window write that sets the field again");
+    inject_outside_memory(w, 2'd2);
+
+    // Refused window writes
+    w = sb.make_cfg_write(12'h038, 64'h5555_AAAA_5555_AAAA, 8'hFF, "Normal window write");
+    w.flit.mem_attr = 4'b0001;
+    inject_outside_memory(w, 2'd2);
+    w = sb.make(REQ_WRITENOSNPFULL, {CFG_WINDOW_PAGE, 12'h000}, 3'd6,
+                "WriteNoSnpFull to the window, upper flit first");
+    w.flit.mem_attr = 4'b0010;
+    sb.fill_write(w, 0);
+    w.reverse_data = 1;
+    inject_outside_memory(w, 2'd2);
+
+    // Writes with CMO
+    w = make_sunk(REQ_WRNOSNPFULL_CLEANINV, random_line(4'h2), 3'd6, '0,
+                  "WriteNoSnpFull with CleanInvalid, upper flit first");
+    w.reverse_data = 1;
+    inject_outside_memory(w, 2'd2);
+    w = make_sunk(REQ_WRNOSNPPTL_CLEANSH, random_line(4'h2) | 48'h20, 3'd5, '0,
+                  "WriteNoSnpPtl with CleanShared, upper half");
+    inject_outside_memory(w, 2'd2);
+
+    // Atomics
+    w = make_sunk(REQ_ATOMICSTORE, random_line(4'h2), 3'd3, '0, "AtomicStore");
+    inject_outside_memory(w, 2'd2);
+    w = make_sunk(7'(REQ_ATOMICSTORE + 5), random_line(4'h2) | 48'h28, 3'd3, '0, "AtomicStore, upper half");
+    inject_outside_memory(w, 2'd1);
+    w = make_sunk(REQ_ATOMICSTORE, random_line(4'h2), 3'd3, '0, "AtomicStore with Poison on word 0");
+    w.wpoison = 8'h01;
+    inject_outside_memory(w, 2'd1);
+    w = make_sunk(REQ_ATOMICLOAD, random_line(4'h2) | 48'h08, 3'd3, '0, "AtomicLoad");
+    inject_outside_memory(w, 2'd2);
+    w = make_sunk(REQ_ATOMICSWAP, random_line(4'h2) | 48'h20, 3'd3, '0, "AtomicSwap, upper half");
+    inject_outside_memory(w, 2'd2);
+    w = make_sunk(REQ_ATOMICCOMPARE, random_line(4'h2), 3'd5, '0, "AtomicCompare");
+    inject_outside_memory(w, 2'd2);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Write-buffer injection set again beside its carrier
   // --------------------------------------------------------------------------
 
@@ -2357,6 +2473,8 @@ module snb_tb;
     // Shape 0: two full lines, lower flits first
     // Shape 1: a one-flit carrier, and a partial target with its upper flit first
     // Shape 2: a full carrier with its upper flit first, and a one-flit target
+    // Shape 3: an AtomicStore carrier, and a full target
+    // Shape 4: a SCRATCH window write carrier, and a one-flit target
     case (shape)
       0: begin
         carrier = sb.make_write(random_line(4'h1), 3'd6, "carrier of the first injection");
@@ -2368,11 +2486,21 @@ module snb_tb;
         target.reverse_data = 1;
         target.wbe[32 +: 8] = 8'h3C;
       end
-      default: begin
+      2: begin
         carrier = sb.make_write(random_line(4'h1), 3'd6, "carrier of the first injection, upper flit first");
         carrier.reverse_data = 1;
         target  = sb.make_ptl(random_line(4'h1), 3'd5, 0, "one-flit partial target of the second injection");
         target.wbe[7:0] = 8'h81;
+      end
+      3: begin
+        carrier = make_sunk(REQ_ATOMICSTORE, random_line(4'h2), 3'd3, '0,
+                            "AtomicStore carrier of the first injection");
+        target  = sb.make_write(random_line(4'h1), 3'd6, "target of the second injection");
+      end
+      default: begin
+        carrier = sb.make_cfg_write(12'h038, 64'h7E57_0000_0000_7E57, 8'hFF,
+                                    "SCRATCH window write carrier of the first injection");
+        target  = sb.make_ptl(random_line(4'h1) | 48'h20, 3'd5, 0, "one-flit target of the second injection");
       end
     endcase
 
@@ -2412,7 +2540,7 @@ module snb_tb;
             $sformatf("%s: %0d of %0d data flits seen", group[k].describe(), group[k].data_flits_sent,
                       group[k].flits));
     end
-    check(carrier.rsp.size() == 2 && carrier.rsp[1].value.resp_err == RESPERR_DERR
+    check((carrier.kind != KIND_WRITE || (carrier.rsp.size() == 2 && carrier.rsp[1].value.resp_err == RESPERR_DERR))
           && target.rsp.size() == 2 && target.rsp[1].value.resp_err == RESPERR_DERR,
           $sformatf("%s: the model does not predict both injections", label));
     read_error_registers(label);
@@ -2426,6 +2554,12 @@ module snb_tb;
     inject_again(0, 1, 1);
     inject_again(1, 1, 1);
     inject_again(2, 1, 1);
+
+    // Carriers that never reach memory
+    inject_again(3, 2, 1);
+    inject_again(3, 1, 1);
+    inject_again(4, 2, 1);
+    inject_again(4, 1, 1);
 
     // Target several cycles after the setting flit
     inject_again(0, 1, 6);

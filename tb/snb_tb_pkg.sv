@@ -445,6 +445,7 @@ package snb_tb_pkg;
         end
       end
       r.dat_seen++;
+      r.dat_got.push_back(f);
 
       if (r.kind == KIND_READ && !r.failed) begin
         if (!(r.ar_seen && r.r_done && !r.r_dropped)) begin

@@ -212,11 +212,21 @@ pessimistic by the 3 mW a register file that it adds.
   clears DCHK_COUNT or ERR_STATUS[0] and carries a DataCheck error. The
   reference model leaves those fields unknown in that case, and no test
   sends such a flit.
-- The reference model applies the write-buffer injection only to memory
-  writes, while the interface specification (section 6) has window and
-  dropped data flits take it too. No test arms an injection ahead of such a
-  flit. The testbench cancels both flits of a write or neither, so a write
-  with one WriteDataCancel and one data flit is not sent.
+- The interface specification does not say what an uncorrectable upset
+  injected into a flit that never goes out on W (a window write or dropped
+  data) does to UE_COUNT, ERR_STATUS[3] or the RespErr of a window write's
+  Comp. The reference model leaves those unknown after such a flit, so the
+  testbench checks only that the injection is taken and that the next
+  memory write leaves clean. The RTL counts nothing there and sends Comp
+  with OK, which no check compares.
+- The reference model hands an armed write-buffer injection to flits in
+  RXREQ order, while the specification takes RXDAT order, so the tests keep
+  data flits in request order while an injection is armed, and random
+  traffic never runs with one armed. A 1-bit injection left for the wrong
+  flit would be corrected without trace, so the 1-bit cases rest on the
+  ECC_INJECT read-back alone. The testbench cancels both flits of a write
+  or neither, so a write with one WriteDataCancel and one data flit is not
+  sent.
 - The mutant draw passes at its bar (28 of 30, control 19 of 20). The two
   survivors of all modules cannot be seen at the ports: the write-header
   read enable (a read that no output uses) and the run term of the
