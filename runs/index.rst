@@ -32,7 +32,8 @@ and FF loaded in high mode. r32c is the first timing step on it: slack
 after its repair and before its route, markers after its third and last
 route attempt. r33 is a clean clone of cae5fdc, stopped before its detailed
 route. r34 builds the mended RTL of release 1.3 from an empty build and
-gives the sign-off command's slack as r27 does.
+gives the sign-off command's slack as r27 does. r35 runs ``make signoff`` on
+a clean clone of a28674c and repeats r34's database byte for byte.
 
 ========  =================  ============  ===========  =========  ======  ========  ======  ===============  ===================================
 Run       RTL commit         Stage         WNS (ps)     TNS (ns)   Hold    Overflow  DRC     Cells / insts    Record
@@ -84,6 +85,7 @@ r32b      cae5fdc (r32a db)  mend          -221.3       -13.39     -6.9    n/a  
 r32c      cae5fdc (r32b db)  ECO step 1    +10.1 pre    0.00 pre   +20.6   n/a       109     +45 new cells    r32_eco.rst
 r33       cae5fdc clean      global route  n/a          n/a        n/a     n/a       n/a     n/a              r32_eco.rst
 r34       91bbf19            release 1.3   +19.3        0.00       +3.7    0         0       90,461 placed    r34_release.rst
+r35       a28674c clean      make signoff  +19.3        0.00       +3.7    0         0       90,461 placed    r35_make_signoff.rst
 ========  =================  ============  ===========  =========  ======  ========  ======  ===============  ===================================
 
 Stage times are given below in seconds of wall clock. r19 and r20 ran
@@ -97,19 +99,21 @@ r27 ran from an empty build on this machine in one make, with the views
 and the layout picture beside its sign-off run; every stage took 2 to 44%
 longer than in r25. r34 ran from an empty build on a new machine in one make
 to the GDS; the GDS was written again after a fix of ``scripts/gds.py``, and
-the sign-off run and the own checks then ran side by side.
+the sign-off run and the own checks then ran side by side. r35 ran
+``make signoff`` as one command in a clean clone, beside testbench runs of
+up to 3 jobs.
 
-==============================  ==================  ==================  ==================  ==================  ==================  ==================  ==================
-Stage                           r19                 r20                 r23                 r24                 r25                 r27                 r34
-==============================  ==================  ==================  ==================  ==================  ==================  ==================  ==================
-Synthesis                       about 360           1,760 (beside r19)  154 (4 threads)     kept                128 (4 threads)     139 (4 threads)     163 (4 threads)
-Floorplan                       about 120           590                 68                  kept                51                  58                  59
-Placement                       about 1,200 (8)     4,150 (6)           764 (6)             kept                666 (6)             956 (6)             819 (6)
-Clock trees, four sessions      1,326 (6)           1,773 (6)           856 (6)             kept                634 (6)             882 (6)             764 (6)
-Global route and repair         5,188 (8)           not finished (4)    1,871 (6)           kept                1,705 (6)           2,252 (6)           1,509 (6)
-Detailed route (12 threads)     12,367              5,501               2,961               kept                2,234               2,389               2,836
-Finish and GDS                  about 300           not recorded        231                 kept                90 and 10           106 and 11          133 and 26
-ECO stage                       not run             not run             empty               955                 972 failed, 2,141   2,364               4,658
-Whole sign-off run              4,310 (-j 8)        cut off (-j 3)      2,247 (-j 10)       2,247 (-j 10)       1,570 (-j 10)       1,608 (-j 10)       1,890 (-j 9)
-Own checks                      not recorded        not run             808                 782                 522                 603                 not recorded
-==============================  ==================  ==================  ==================  ==================  ==================  ==================  ==================
+==============================  ==================  ==================  ==================  ==================  ==================  ==================  ==================  ==================
+Stage                           r19                 r20                 r23                 r24                 r25                 r27                 r34                 r35
+==============================  ==================  ==================  ==================  ==================  ==================  ==================  ==================  ==================
+Synthesis                       about 360           1,760 (beside r19)  154 (4 threads)     kept                128 (4 threads)     139 (4 threads)     163 (4 threads)     173 (4 threads)
+Floorplan                       about 120           590                 68                  kept                51                  58                  59                  77
+Placement                       about 1,200 (8)     4,150 (6)           764 (6)             kept                666 (6)             956 (6)             819 (6)             991 (6)
+Clock trees, four sessions      1,326 (6)           1,773 (6)           856 (6)             kept                634 (6)             882 (6)             764 (6)             778 (6)
+Global route and repair         5,188 (8)           not finished (4)    1,871 (6)           kept                1,705 (6)           2,252 (6)           1,509 (6)           1,647 (6)
+Detailed route (12 threads)     12,367              5,501               2,961               kept                2,234               2,389               2,836               2,793
+Finish and GDS                  about 300           not recorded        231                 kept                90 and 10           106 and 11          133 and 26          107 and 13
+ECO stage                       not run             not run             empty               955                 972 failed, 2,141   2,364               4,658               4,871
+Whole sign-off run              4,310 (-j 8)        cut off (-j 3)      2,247 (-j 10)       2,247 (-j 10)       1,570 (-j 10)       1,608 (-j 10)       1,890 (-j 9)        2,034 (-j 9)
+Own checks                      not recorded        not run             808                 782                 522                 603                 not recorded        780
+==============================  ==================  ==================  ==================  ==================  ==================  ==================  ==================  ==================

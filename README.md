@@ -46,8 +46,16 @@ The figures of release 1.3 come from run r34 (runs/r34_release.rst):
 build/snb/final/snb.gds` from an empty build, 3 hours 3 minutes to the
 GDS. The GDS was then written again after a fix of `scripts/gds.py`
 (commit a374711), and `signoff run signoff/snb.toml --record -j 9` and
-`make own THREADS=4` ran side by side on it, the two steps of
-`make signoff`, which was not run as one command on this database.
+`make own THREADS=4` ran side by side on it. Run r35
+(runs/r35_make_signoff.rst) then ran `make ... signoff` as one command in a
+clean clone of commit a28674c with an empty build folder, 3 hours 58
+minutes in all. Its final DEF and netlists are byte for byte those of r34,
+and its sign-off report gives the same figures, so every figure credited to
+r34 below holds for r35 too. The lock check reported itself not applicable
+in that clone, because the command found no reference copy of the locked
+limits beside it. The testbench changes after a28674c (commits 7c532f7 and
+cdf4ec3) were run with the bench, coverage and mutant checks alone (18 of
+18, 99.82% and 99.80%, 28 of 30 and 19 of 20), not in a full sign-off run.
 Release 1.2 (commit d1806a0, run r27) and the releases before it stay in
 the records.
 
@@ -69,7 +77,7 @@ comes from run r34 (commit 91bbf19) unless the run column names another.
 | One-cycle match and allocate | 1 `mesh_clk` cycle | assertion holds in every run | RTL assertion |
 | Completion to first data flit | <= 5 `mesh_clk` cycles | 4 cycles, assertion holds | RTL assertion |
 | Gate-level runs, synthesized and routed netlists | all pass | 24 of 24 | r34 |
-| Routed netlist against the RTL (sign-off rtl, equiv) | pass | pass | r34 |
+| Routed netlist against the RTL (sign-off rtl, equiv) | pass | pass; 384 of 48,661 compare points of the RTL check (data inputs of the write-buffer macros) rest on 64 random runs of 20,000 cycles, not on a proof, and scan is held off | r34, r35 |
 | Die outline | 263.52 by 131.76 um (34,722 um2) | 263.52 by 131.76 um, 34,721 um2 | r34 |
 | Starting utilization | 52% | 61.7% of the L after routing and fill | r34 |
 | Placed instances | about 48,000 planned | 90,461 cells after repair (82,409 synthesized) | r34 |
@@ -89,7 +97,7 @@ comes from run r34 (commit 91bbf19) unless the run column names another.
 | LVS, routing shorts and opens | clean | pass | r34 |
 | Static IR drop per rail | <= 3% | 2.57% at TT | r34 |
 | Power, workload in high mode at TT | none | 189.8 mW (section 5) | r34 |
-| `make signoff` from a clean checkout | well inside one session | not run as one command for release 1.3; from an empty build, 3 hours 3 minutes to the GDS, 31 minutes for the sign-off run at `-j 9` and 20 minutes for the own checks beside it (r34) | r34 |
+| `make signoff` from a clean checkout | well inside one session | 3 hours 58 minutes in one command from a clean clone of a28674c with an empty build: 3 hours 11 minutes to the GDS, 34 minutes for the sign-off run at `-j 9`, 13 minutes for the own checks | r35 |
 | CI from an empty build | 20 minutes | 18 minutes (1,069 s) for commit a621deb in a clean clone with an empty HOME, beside the ECO stage of r34 | commit a621deb |
 
 ## 3 Clock trees
