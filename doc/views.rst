@@ -385,15 +385,15 @@ named here.
   handshake outputs in high and low mode).
 - The slack comparison of section 6.3 uses the model's own input transition
   and load, so it shows the model exact at those values only.
-- ``make views`` was last run on the released database of run r34 (before
-  that, on r27, r25, r24, r23 and r19), and every read-back passed: 1,856
-  pins, 378,871 instances in the GDS (282,923 of them fill) and the
-  netlists, and 3,472 port slacks (3,476 in shift) within 0.00 ps of the
-  routed design in five of the six models and within 0.01 ps in shift at
-  SS. Its run time on r34 was not recorded; on r27, from an empty output
-  folder, it took about 480 s with ``-j2 VIEWS_THREADS=1`` beside the
-  sign-off run. The first table of section 7.2, which compares sessions
-  with two corners and with one, gives the figures of r19.
+- ``make views`` was last run on the released database of run r35, which
+  is that of r34 (before that, on r34, r27, r25, r24, r23 and r19). From an
+  empty output folder it took 573 s with ``-j2 VIEWS_THREADS=1``, and every
+  read-back passed: 1,856 pins, 378,871 instances in the GDS, each at its
+  place and orientation (282,923 of them fill), and in the netlists, and
+  3,472 port slacks (3,476 in shift) within 0.00 ps of the routed design in
+  five of the six models and within 0.01 ps in shift at SS. The first table
+  of section 7.2, which compares sessions with two corners and with one,
+  gives the figures of r19.
 - The model session and the read-back read the same integration SDC, so
   the slack comparison cannot show a wrong latency in it.
 - The check of section 7.3 goes by command name. A lost call of a command

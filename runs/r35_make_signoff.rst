@@ -66,5 +66,12 @@ Views
 -----
 
 ``make -j2 VIEWS_THREADS=1 views`` then ran in the same build at commit
-cdf4ec3, with the final database and GDS held as they were (``make -o``).
-Its figures are in the README and doc/views.rst.
+cdf4ec3, with the final database and GDS held as they were (``make -o``),
+in 573 s. Every read-back passed, the GDS read-back now with each
+instance's place and orientation::
+
+    views: readback snb.gds PASS 378871 instances at their places, 282923 fill, 16 register files without layout
+    views: readback snb_shift_SS.lib and snb_shift_SS.sdc PASS 3476 port slacks within 0.01 ps (worst axi_rdata[77] setup)
+
+The high-mode SS Liberty and SDC and the abstract are the same files as
+r34's.

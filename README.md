@@ -274,8 +274,8 @@ and reads each back with the tool that will use it; none is committed.
 `VIEWS_FROM` names another finished database folder and `VIEWS_DIR` another
 output folder. Each OpenROAD session takes `VIEWS_THREADS` threads (2 by
 default), so `make -j2 VIEWS_THREADS=1 views` runs two sessions at a time on
-two threads. From an empty output folder this took about 480 s for the
-database of r27. The views are described in doc/views.rst.
+two threads. From an empty output folder this took 573 s for the database
+of r35 (commit cdf4ec3). The views are described in doc/views.rst.
 
 The integration SDC of each mode and corner is written in an OpenROAD
 session of its own, with only that corner's Liberty and `snb.spef` loaded,
@@ -288,11 +288,13 @@ command is counted by name. When `write_sdc` writes no command of a name
 that was called, the session stops with the file and line of the first call,
 so a constraint cannot be dropped from the integration SDC unseen.
 
-On the database of r34 every read-back passed, as listed below.
+On the database of r35, which is r34's, every read-back passed, as listed
+below. The views of r35 (commit cdf4ec3) and those of r34 are the same
+files where compared (the high-mode SS Liberty and SDC, and the abstract).
 
-| View | Read back by | Result on r34 |
+| View | Read back by | Result on r35 |
 |---|---|---|
-| `snb.gds`, with fill | KLayout | 378,871 instances (282,923 of them fill), 16 register files without layout (the kit has no GDS for them) |
+| `snb.gds`, with fill | KLayout | 378,871 instances, each at its place and orientation (282,923 of them fill), 16 register files without layout (the kit has no GDS for them) |
 | `snb.lef`, the L with pins and obstructions per layer | OpenROAD, with the netlists | 1,856 pins, ports match the netlist |
 | `snb.v`, `snb_pg.v` | OpenROAD (read_lef, read_verilog, link) | instance counts match the database |
 | `snb.spef` (one extraction rule set serves SS, TT and FF) | OpenROAD, in every model session | every driver with a load annotated |
