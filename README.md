@@ -98,7 +98,7 @@ comes from run r34 (commit 91bbf19) unless the run column names another.
 | Static IR drop per rail | <= 3% | 2.57% at TT | r34 |
 | Power, workload in high mode at TT | none | 189.8 mW (section 5) | r34 |
 | `make signoff` from a clean checkout | well inside one session | 3 hours 58 minutes in one command from a clean clone of a28674c with an empty build: 3 hours 11 minutes to the GDS, 34 minutes for the sign-off run at `-j 9`, 13 minutes for the own checks | r35 |
-| CI from an empty build | 20 minutes | 18 minutes (1,069 s) for commit a621deb in a clean clone with an empty HOME, beside the ECO stage of r34 | commit a621deb |
+| CI from an empty build | 20 minutes | 19 minutes (1,157 s, 7 of 7 passed) for commit d304f6c in a clean clone with an empty HOME, partly beside the views of r35 | commit d304f6c |
 
 ## 3 Clock trees
 
